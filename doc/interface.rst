@@ -136,7 +136,7 @@ ready may depend on nothing but registers.
      - out
      - 9
      -
-     - scan chain outputs; 0 in the RTL, connected when the chains are stitched
+     - scan chain outputs, 0 in the RTL until the chains are stitched
 
 Time tag
 --------
@@ -149,7 +149,7 @@ Time tag
      - meaning
    * - 31
      - marker
-     - 1 ends the frame; such a tag carries no photon and its other bits are ignored
+     - 1 ends the frame. Such a tag carries no photon and its other bits are ignored.
    * - 30:22
      - shot
      - shot index within the frame, unsigned
@@ -184,8 +184,8 @@ When a marker is taken from the input, the frame ends. For each histogram
 ``k`` the block computes, over every window of ``W`` consecutive bins that
 lies wholly inside the 512 bins (offsets ``o`` from 0 to ``512 - W``):
 
-* ``S[k]``, the largest window sum, and ``o[k]``, its offset; the lowest
-  offset wins a tie,
+* ``S[k]``, the largest window sum, and ``o[k]``, its offset (the lowest
+  offset wins a tie),
 * ``T[k]``, the sum of all 512 bins,
 * ``B[k] = T[k] - S[k]``, the background count,
 * ``thr[k] = ((B[k] * K) >> 16) + C``.
@@ -304,7 +304,7 @@ bits on ``ring_clk``, with a configuration shadow. On a rising edge of
      - action
    * - ``ring_cap``
      - the configuration field of the shift register is loaded from the
-       shadow and a status capture starts; ``ring_en`` is ignored
+       shadow and a status capture starts. ``ring_en`` is ignored.
    * - ``ring_en`` without ``ring_cap``
      - shift right: bit ``i`` takes bit ``i + 1``, the top bit takes ``ring_sdi``
    * - ``ring_upd``
@@ -345,7 +345,7 @@ With ``P = 16 * NUM_SLOPES`` (128):
    * - ``P+31:P+26``
      - ``W``
      - 16
-     - window width in bins, 2 to 32; other values behave as the nearest
+     - window width in bins, 2 to 32. Other values behave as the nearest.
    * - ``P+47:P+32``
      - ``K``
      - 2048
@@ -391,7 +391,7 @@ Status field
      - the slope chosen at the last frame that found one
    * - ``P+109``
      - ``saturated``
-     - reserved for the saturation flag; reads 0 in this revision
+     - reserved for the saturation flag, reads 0 in this revision
    * - ``P+111:P+110``
      -
      - reserved, read 0

@@ -1,0 +1,527 @@
+Ixia-SFP specification
+======================
+
+Ixia-SFP finds the ground surface in the photon time tags of one altimeter
+beam. Each photon is sheared by every candidate slope and counted into that
+slope's 512-bin height histogram. At the end of a frame each histogram is
+scanned with a sliding window, the best slope and offset that clears its
+background threshold is chosen, and the tracker moves the telemetry window
+toward it. Photons inside the window leave on the telemetry stream, and one
+64-bit surface record leaves per frame.
+
+The block is built in sky130hd for an 80 MHz core clock and is implemented flat
+as one level, ``ixia_sfp``, which is also the name of the top module. A flat
+level keeps both ECOs inside one routed database. Ports, formats, registers,
+reset effects and the outcome of requests that meet are given in *Ixia-SFP
+interface* and are not repeated here.
+
+Sizing
+------
+
+``NUM_SLOPES`` sets the number of shear units, histogram banks and window
+scans, and it moves the size more than any other choice. It is 8 in this
+revision and may take any value from 6 to 9. It is fixed after the first
+synthesis to the value whose cell count comes nearest 38,000 cells. The cell
+count of the first synthesis is to be measured.
+
+The block contains ``NUM_SLOPES + 1`` SRAMs, one per bank and one for the input
+FIFO. Each is a ``sky130_sram_1kbyte_1rw1r_32x256_8`` macro (479.78 x 397.5 um)
+behind the wrapper ``ixia_sram_256x32``. Port 0 (read/write) is used only for
+writes and port 1 (read only) only for reads. The macro registers its inputs at
+the rising edge. Read data appears after the following falling edge and is
+registered at the macro pins on the next rising edge. A read and a write of the
+same word at the same edge give undefined read data, which the bank's
+forwarding hides.
+
+The PDK has only a typical Liberty view of this macro. Timing at ss and ff uses
+that view with a 10% derate, and each figure that rests on it is marked as an
+estimate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 46 16
+
+   * - unit
+     - module
+     - per
+     - function
+     - pipeline
+   * - input stage
+     - ``ixia_input``
+     - block
+     - registers ``tag_*`` and writes the FIFO
+     - 1 cycle
+   * - input FIFO
+     - ``ixia_fifo``
+     - block
+     - 256 x 32 SRAM, always in the photon path. A word written at one edge
+       can be read from the next, and a slot is freed only once its read is
+       final.
+     - read data registered at the macro
+   * - broadcast
+     - ``ixia_broadcast``
+     - block
+     - drives the FIFO read data to every shear unit and to the telemetry gate
+     - 1 cycle
+   * - shear unit
+     - ``ixia_shear``
+     - slope
+     - ``h = range - ((shot * slope) >>> 8)``, ``bin = (h - origin) >>>
+       bin_shift``, kept when ``0 <= bin < 512``
+     - 3 cycles, two of them for the 9 x 16-bit product
+   * - histogram bank
+     - ``ixia_bank``
+     - slope
+     - read-increment-write of one 16-bit saturating bin per cycle, with
+       forwarding, and the clearing scan at frame end
+     - read, register, write on the next edge
+   * - window scan
+     - ``ixia_window``
+     - slope
+     - sliding-window sum, best offset, total count
+     - 4 cycles after the last word
+   * - cross-slope selector
+     - ``ixia_select``
+     - block
+     - background threshold on one shared multiplier, then the compare tree
+       registered after each of its three levels
+     - 10 + 3 cycles
+   * - tracker
+     - ``ixia_tracker``
+     - block
+     - step-limited update of the window centre and tracked slope
+     - 2 cycles
+   * - telemetry gate
+     - ``ixia_gate``
+     - block
+     - own shear on the tracked slope, window test, output queue on ``tlm_*``
+     - 3 cycles, then the queue
+   * - surface record
+     - ``ixia_record``
+     - block
+     - one 64-bit record per frame on ``srf_*``, held while ``srf_valid`` is
+       high
+     - 1 cycle
+   * - frame control
+     - ``ixia_frame``
+     - block
+     - frame-end sequence, FIFO read hold, bank scan start, bank clear after
+       reset
+     -
+   * - register ring
+     - ``ixia_ring``
+     - block
+     - ring shift register, configuration shadow and status capture in the
+       ``ring_clk`` domain
+     -
+   * - crossings
+     - ``ixia_sync``, ``ixia_reset_sync``
+     - block
+     - two-flop synchronizer and reset synchronizer
+     - 2 cycles
+   * - clock gate
+     - ``ixia_clock_gate``
+     - block
+     - wrapper of ``sky130_fd_sc_hd__sdlclkp_4``, test enable on ``scan_en``
+     -
+
+A photon takes one cycle in each stage, and the photon pipeline after the FIFO
+never stalls. The table below counts the edges of one photon from its FIFO
+read.
+
+======  ==========================================================
+edge    step
+======  ==========================================================
+E0      FIFO read on port 1
+E1      read data registered at the FIFO macro, marker bit seen
+E2      broadcast register
+E3-E5   shear unit, ``out_valid`` at E5
+E6      bank read on port 1
+E7      read word registered at the bank macro
+E8      incremented word written on port 0
+======  ==========================================================
+
+The FIFO read is the only point of flow control. A read is issued only while no
+frame-end sequence is running and the telemetry queue has room for every photon
+already in flight, so the histogram pipeline needs neither stall nor replay.
+
+Read-increment-write
+--------------------
+
+Bank ``k`` reads the word of bin ``b`` (word ``b[8:1]``, half ``b[0]``) at E6
+and registers it at E7. In the following cycle the word is taken from the
+registered read data or from one of the two writes still in flight, the
+selected half is incremented with saturation at 65535, and the result is merged
+back into the word. The word is written on port 0 at E8 with the byte mask of
+its half. The forwarded value is the whole merged word of the newest matching
+write, because a write in flight to the other half of the same word may have
+made the read data undefined.
+
+The compares of the read address against the two writes in flight are
+registered one stage earlier. The loop therefore holds only the 3-to-1 forward
+mux, the half select, the 16-bit incrementer with its saturation and the merge.
+It is placed against the macro's read edge. A photon accepted on the next cycle
+to the same bin, or to the other half of the same word, sees the new count, and
+repeated bins never stall. The bank raises ``sat_event`` when an
+increment meets a bin already at 65535.
+
+The write data and byte mask reach port 0 on the far edge of the macro, and
+read address bits 7:4 sit there too, so these routes run about 1 mm around the
+macro. The loop is budgeted as follows at ss (estimate, with a full adder or
+mux4 at about 1.2 ns).
+
+=================================================  ========
+item                                               ns
+=================================================  ========
+clock to output and setup                          0.7
+forward mux and half select                        2.4
+incrementer, saturation and merge (four levels)    4.8
+route around the macro to port 0                   1.5
+setup uncertainty                                  0.4
+5% OCV on the above                                0.5
+total against 12.5                                 10.3
+=================================================  ========
+
+The placed slack of the loop is to be measured.
+
+Frame end
+---------
+
+The marker bit is seen only when the read data is registered at E1, one edge
+after its read, so the word behind the marker has already been read by then.
+That word is discarded and the read pointer steps back by one, which costs one
+cycle of the frame end. A slot is freed only after its marker check.
+
+When the marker leaves the FIFO the FIFO read is held, and the marker follows
+the last photons through the banks. Each bank then reads its 256 words in order
+on port 1 and writes zero to each word on port 0 two edges after reading it.
+The scan therefore leaves the bank cleared. ``ixia_window`` keeps a 32-bin
+delay line and forms two window positions per word for window widths of 2 to 32
+bins. It records the best window sum ``S``, its offset and the total ``T``. The
+selector computes each bank's threshold on one shared multiplier, one bank a
+cycle, and then takes the largest ``S`` that clears its threshold through the
+compare tree, the lower index winning a tie. The tracker takes the chosen pair
+and the record is loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - step
+     - cycles
+   * - marker to bank, pipeline drain
+     - 8
+   * - 256 reads and clears
+     - 256
+   * - window pipeline after the last read
+     - 4
+   * - threshold, shared multiplier, one bank a cycle
+     - 10
+   * - compare tree (three stages) and tracker
+     - 5
+   * - word read behind the marker, discarded
+     - 1
+   * - total, marker leaving the FIFO to the next photon leaving it
+     - 284 of 300
+
+The threshold step takes ``NUM_SLOPES + 2`` cycles and the tree one stage per
+level, so at 9 slopes the total is 286 cycles. While a surface record still
+waits on ``srf_ready``, the sequence holds before the selector step. This time
+is not in the budget, and the FIFO absorbs arrivals meanwhile.
+
+FIFO and telemetry queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame end holds the FIFO read for 284 cycles. At one tag per cycle the
+256-word FIFO takes the first 256 arrivals, so from an empty FIFO the input
+stalls for about 30 cycles at the first frame end. From then on the input and
+the output both run at one word per cycle and the FIFO stays full. Every later
+frame end therefore stalls the input for the whole sequence plus the delay of
+the registered ``tag_ready``, about 286 cycles a frame and 14 cycles under the
+limit of 300. The FIFO depth serves bursty input, since a drained FIFO absorbs
+up to 256 arrivals during a frame end without a stall. The stall per frame in
+the sustained workload is to be measured.
+
+The telemetry queue must cover the whole credit round trip, from a FIFO read
+until the credit of that photon is seen by the read decision again. A photon
+takes a credit when it is read and returns it when it leaves on ``tlm_*`` or
+fails the window test. The round trip has nine steps: the FIFO read data
+register, the broadcast register, three gate stages, the queue write, the pop,
+the register on the credit return (which crosses the channel from the east end
+to the west end) and the credit count. The queue therefore holds nine words,
+the output register included. A queue only as deep as the path to it would
+pass fewer than one photon per cycle when all photons lie inside the window.
+
+Bank clear after reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs hold random contents after power-up and partial counts after a core
+reset. After ``rst_n`` is released, frame control runs the scan's 256 zero
+writes in every bank while ``tag_ready`` stays low. The window and selector
+results of this pass are discarded and no record is sent. The configuration
+reload described under clock-domain crossings runs in parallel and ends well
+inside the 256 cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 12.5 ns (80 MHz)
+     - 50 ns (20 MHz)
+     - photon path, banks, scan, selector, tracker, outputs
+   * - ``ring_clk``
+     - 100 ns (10 MHz), asynchronous to ``clk``
+     - 50 ns (20 MHz)
+     - register ring
+
+Both clocks carry 0.4 ns of setup and 50 ps of hold uncertainty. Setup and hold
+are closed at ss (1.60 V, 100 C) with OCV, and hold also at ff. In ``shift``
+mode ``scan_en`` and ``scan_mode`` are 1 and the SRAMs are deselected.
+
+Scan is full, so every flip-flop is a scan flip-flop. Chains 0 to 7 hold the
+``clk`` flip-flops and chain 8 the ``ring_clk`` flip-flops. No chain crosses a
+domain and none ends on the first stage of a synchronizer. The chain lengths
+are to be measured after scan insertion.
+
+Clock gates are ``ixia_clock_gate`` cells on ``sky130_fd_sc_hd__sdlclkp_4``
+with ``scan_en`` as the test enable, which opens all gates during shift. The
+window scan registers of each bank (enabled while its scan runs), the core
+configuration registers and the ring shift register are gated.
+
+The two domains have separate active-low resets, ``rst_n`` for the core and
+``ring_rst_n`` for the ring. A reset is asserted asynchronously and released
+through ``ixia_reset_sync``. In ``scan_mode`` both reset synchronizers are
+bypassed by their port resets. A 0 shifted through a synchronizer then cannot
+reset a domain. The minimum reset lengths are in the interface.
+
+Port timing is counted from the mean clock arrival at the block's registers.
+The port registers sit next to their pins, the photon input at the west end and
+the outputs at the east end. ``tlm_ready`` and ``srf_ready`` are used only by
+registers at the east end.
+
+==================  ===========  ==============  ===================
+interface           period (ns)  external (ns)   internal (ns)
+==================  ===========  ==============  ===================
+``tag_*``           12.5         5.0             7.1
+``tlm_*, srf_*``    12.5         6.25            5.85
+``ring_*``          100          40              59.6
+==================  ===========  ==============  ===================
+
+The internal budget is the period less the external delay and the 0.4 ns
+setup uncertainty.
+
+Clock-domain crossings
+----------------------
+
+Configuration crosses from the ring to the core, and status crosses back. Each
+crossing carries held data beside a synchronized control signal, and all
+crossings are bounded by a ``set_max_delay`` of one core period (12.5 ns). The
+held data then settles at the destination before the synchronized control
+signal, two flip-flops later, lets it be sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - method
+   * - configuration field
+     - ring to core
+     - shadow held behind a toggle, staging register, five quiet cycles
+   * - update toggle
+     - ring to core
+     - ``ixia_sync``
+   * - ring reset, as a level
+     - ring to core
+     - ``ixia_sync``, used by the quiet check
+   * - status request
+     - ring to core
+     - ``ixia_sync``, four-phase
+   * - status acknowledge
+     - core to ring
+     - ``ixia_sync``, four-phase
+   * - status snapshot
+     - core to ring
+     - held in the core from the acknowledge until the next request
+   * - ``rst_n``, ``ring_rst_n``
+     - port to its domain
+     - ``ixia_reset_sync``
+
+Configuration
+~~~~~~~~~~~~~
+
+``ring_upd`` loads the shadow and flips the update toggle in the ring domain.
+When the core sees the toggle change it copies the shadow into a staging
+register. The copy is kept only after five quiet core cycles in which the
+toggle does not change again and no ring reset is seen. It then moves to a
+pending register and is applied at the next frame start. A toggle change inside
+the five cycles starts a new copy, and a ring reset seen inside them discards
+the copy.
+
+The quiet window has two bounds. The synchronized ring reset reaches the core
+up to three cycles after ``ring_rst_n`` falls, and a copy taken meanwhile may
+hold a partly cleared shadow, so the window must be longer than three cycles.
+The toggle changes at most once per ``ring_clk`` period, eight core cycles, and
+is seen at least seven cycles apart, so a window shorter than seven cycles lets
+a steady stream of updates through. Five cycles sits between the two. The
+synchronized ring reset is a level that lasts the whole ring reset (at least 16
+core cycles), so the toggle change that a ring reset causes always falls in a
+window where the reset is seen, and no transfer starts.
+
+The transfer takes up to three cycles in the synchronizer, one for the copy,
+five quiet cycles and one into the pending register. These 10 cycles lie inside
+the 12 core cycles that the interface allows.
+
+After a core reset the configuration returns to the defaults and the core takes
+the synchronized toggle as its reference without acting on it. It then reloads
+the shadow through the same staging register and quiet window, and a toggle
+change inside the window copies again. The reloaded configuration is applied at
+the start of frame 0.
+
+Status
+~~~~~~
+
+``ring_cap`` raises the request in the ring domain. When the core sees it, the
+core takes the status snapshot between two core cycles, holds it, and raises
+the acknowledge. When the ring sees the acknowledge it loads the status field
+of the shift register from the snapshot and drops the request, and the core
+then drops the acknowledge. A new request waits until the acknowledge is low.
+
+The request is 0 while the ring is in reset and the acknowledge is 0 while the
+core is in reset. A core reset alone therefore lets a pending capture finish
+after the reset, and a ring reset alone returns the handshake to idle.
+
+Floorplan
+---------
+
+Utilization is the flow's figure, standard cells plus macros over the core
+area, and it is 48% at the floorplan. The core size follows from the macros, an
+estimate of the standard-cell area and the rule. The standard-cell area is to
+be measured at the first synthesis.
+
+================================  ========================================
+quantity                          value
+================================  ========================================
+macros                            9 x 479.78 x 397.5 um = 1.716 mm2
+standard cells                    about 0.45 mm2
+core at 48%                       (1.716 + 0.45) / 0.48 = 4.51 mm2
+core width, north row             5 x 479.78 + 6 x 40 = 2,639 um
+core height                       4.51 mm2 / 2,639 um = 1,710 um
+aspect ratio                      about 1.54:1
+central channel height            1,710 - 2 x (397.5 + 40) = 835 um
+cell density outside the macros   0.45 / (4.51 - 1.716) = 16%
+================================  ========================================
+
+A 3:2 core of the same area would be 2,602 um wide, 37 um short of the north
+row. The width is therefore set by the row and the height by the rule, and the
+resulting 1.54:1 is within the outline's "about 3:2". The outline is fixed at
+RTL freeze from the measured cell area, and another value of ``NUM_SLOPES``
+changes the rows.
+
+The north row holds, from west to east, the FIFO and banks 0 to 3, mirrored
+(``MX``) so that their read edges (port 1) face south. The south row holds
+banks 4 to 7 under banks 0 to 3 in ``R0``, with their read edges facing north.
+Each row keeps a 40 um strip to the core edge for the port 0 pins, and 40 um
+between macros for the side pins. Macro positions are given from the core's
+west edge, before snapping to the placement grid.
+
+======  =====  ============  ============  ===========
+macro   row    x (um)        orientation   read edge
+======  =====  ============  ============  ===========
+FIFO    north  40.00         MX            south
+bank 0  north  559.78        MX            south
+bank 1  north  1,079.56      MX            south
+bank 2  north  1,599.34      MX            south
+bank 3  north  2,119.12      MX            south
+bank 4  south  559.78        R0            north
+bank 5  south  1,079.56      R0            north
+bank 6  south  1,599.34      R0            north
+bank 7  south  2,119.12      R0            north
+======  =====  ============  ============  ===========
+
+The south row sits 40 um above the core's south edge and the north row 40 um
+below its north edge.
+
+The central channel holds the photon path from west to east. The input stage
+and the FIFO write port are at the west end, and the broadcast trunk runs along
+the middle of the channel. Each bank's shear unit, read-increment-write loop
+and window scan sit against its macro's read edge. The first level of the
+compare tree sits between neighbouring banks (0-1, 2-3, 4-5, 6-7), and the rest
+of the selector is at the centre. The tracker, the telemetry gate and the
+output registers are at the east end. The ring, the reset synchronizers and the
+scan control sit in the free south-west corner under the FIFO, about 560 x 437
+um.
+
+Pins are on the west and east edges only, because the north and south edges
+abut other beam channels. The west edge carries 54 pins (``clk``, ``rst_n``,
+``tag_*``, ``ring_*``, ``scan_en``, ``scan_mode``, ``scan_in``) and the east
+edge 109 (``tlm_*``, ``srf_*``, ``scan_out``). The photon input and the
+outputs are placed along the channel span, and the ring and reset pins near the
+south-west corner. Signals are routed on met1 to met4.
+
+Power grid
+----------
+
+The block's grid uses met1 rails along the cell rows and vertical met4 straps.
+Because met5 belongs to the chip's grid, the block carries only met5 straps on
+the chip grid's pitch. These straps are the block's supply pins, and they also
+reach the met4 sides of the SRAM power rings. No signal is routed on met5.
+
+Static IR drop is at most 3% per rail, taking 3 mW for each SRAM macro (about
+1.7 mA at 1.80 V, 15 mA for nine). The standard-cell power comes from the
+activity of the sustained workload and is to be measured, as is the drop.
+
+Clock trees
+-----------
+
+The ``clk`` tree starts at its west pin and is built from a trunk along the
+central channel, with branches north and south to each bank. The SRAM clock
+pins are balanced to the registers of their bank, not to a separate macro tree,
+because the read data and the write data pass directly between the macro and
+those registers. The ``ring_clk`` tree is local to the south-west corner.
+
+ECO provisions
+--------------
+
+The base revision keeps the lowest-index rule of the selector. ECO 1 replaces
+the compare key ``S`` with ``S`` followed by ``(NUM_SLOPES - 1)`` minus the
+distance between the candidate's index and the previous choice. The field is
+unsigned and ``ceil(log2(NUM_SLOPES))`` bits wide (3 bits at 8 slopes, 4 at 9),
+and it cannot underflow. On equal ``S`` the nearer slope wins, and on equal
+distance the lower index. The previous choice is the index held by the tracker
+from the last frame that found a surface, 0 after a core reset. Every candidate
+already carries its index through the tree. The base revision keeps at least 2
+ns of setup slack at ss on each tree stage for the wider compare. A stage holds
+one 21-bit compare and select, about 3.5 ns at ss, and the wire of one hop. The
+slack of the routed base revision is to be measured.
+
+ECO 2 adds a sticky saturation flag, set by the ``sat_event`` of any bank and
+read in status bit ``P+109``, which reads 0 in the base revision. The flag is
+cleared when the status snapshot is taken. A saturation in the snapshot's own
+cycle wins over the clear and is kept for the next snapshot. Note that a ring
+reset during a capture can leave a snapshot unread, and a flag that it took is
+then lost. The base RTL already keeps the saturation events and the reserved
+status bit.
+
+Placement keeps room near the selector and the ring status for the cells of
+both ECOs. An ECO may add or move at most 300 cells, the clock tree is frozen,
+and new flip-flops join existing clock leaves and scan chains.
+
+Verification
+------------
+
+A Python reference model in ``model/`` generates stimulus and the expected
+records and telemetry. The self-checking testbench runs the model's cases, the
+sustained workload, backpressure, ring traffic and each reset alone and
+together. The workload reports ``stall_cycles_per_frame``, the largest number
+of cycles in one frame with ``tag_valid`` high and ``tag_ready`` low.
