@@ -440,8 +440,9 @@ Both resets are asserted asynchronously and released synchronously inside the
 block. No port accepts a transfer while the logic behind it is in reset:
 ``tag_ready`` is 0 while ``rst_n`` is low and until the histograms are
 cleared, and the ring ignores ``ring_en``, ``ring_cap`` and ``ring_upd`` while
-``ring_rst_n`` is low. The first ``ring_clk`` edge after ``ring_rst_n`` rises
-takes a ring command.
+``ring_rst_n`` is low. The release passes a two-flop synchronizer, so the ring
+also ignores its commands at the first two rising edges of ``ring_clk`` after
+``ring_rst_n`` rises, and takes them from the third edge on.
 
 A core reset alone loses the frame in progress and the photons in the FIFO, and
 loads the shadow as it stands, so the last completed update is in force from
