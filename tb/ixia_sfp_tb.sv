@@ -1,0 +1,1135 @@
+`timescale 1ns/1ps
+
+module ixia_sfp_tb;
+
+  localparam int P = 128;
+  localparam int CONFIG_BITS = P + 96;
+  localparam int RING_BITS = 256;
+  localparam int FIFO_WORDS = 256;
+  localparam int READY_MIN = 256;
+  localparam int READY_MAX = 300;
+  localparam int STALL_LIMIT = 300;
+  localparam int WAIT_LIMIT = 40000;
+
+  typedef logic [CONFIG_BITS-1:0] config_t;
+
+  function automatic config_t default_config();
+    config_t value = '0;
+    value[P+25:P+22] = 4'd2;
+    value[P+31:P+26] = 6'd16;
+    value[P+47:P+32] = 16'd2048;
+    value[P+63:P+48] = 16'd4;
+    value[P+73:P+64] = 10'd400;
+    value[P+82:P+74] = 9'd8;
+    value[P+91:P+83] = 9'd32;
+    return value;
+  endfunction
+
+  // clocks
+  real period_ns = 12.5;
+  real ring_period_ns = 100.0;
+  real ring_phase_ns;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  // ports
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic tag_valid = 1'b0;
+  logic [31:0] tag_data = '0;
+  wire tag_ready;
+  wire tlm_valid;
+  logic tlm_ready = 1'b1;
+  wire [31:0] tlm_data;
+  wire srf_valid;
+  logic srf_ready = 1'b1;
+  wire [63:0] srf_data;
+  logic ring_en = 1'b0;
+  logic ring_cap = 1'b0;
+  logic ring_upd = 1'b0;
+  logic ring_sdi = 1'b0;
+  wire ring_sdo;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  wire [8:0] scan_out;
+
+  ixia_sfp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tag_valid(tag_valid),
+    .tag_ready(tag_ready),
+    .tag_data(tag_data),
+    .tlm_valid(tlm_valid),
+    .tlm_ready(tlm_ready),
+    .tlm_data(tlm_data),
+    .srf_valid(srf_valid),
+    .srf_ready(srf_ready),
+    .srf_data(srf_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_en(ring_en),
+    .ring_cap(ring_cap),
+    .ring_upd(ring_upd),
+    .ring_sdi(ring_sdi),
+    .ring_sdo(ring_sdo),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test = "cases";
+  int seed = 1;
+  int errors = 0;
+  bit gaps = 0;
+  int tlm_mode = 0;
+  int srf_mode = 0;
+  bit srf_hold_test = 0;
+  bit fifo_test = 0;
+  longint cycle = 0;
+  bit verbose = 0;
+  longint cycle_limit = 2000000;
+
+  task automatic finish_run();
+    @(posedge clk);
+    #3;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("too many errors");
+      finish_run();
+    end
+  endtask
+
+  task automatic fatal(string message);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+    finish_run();
+  endtask
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // commands read from a case file
+  typedef enum {
+    OP_TAG, OP_ALT_TAG, OP_RECORD, OP_STATUS, OP_RESET, OP_RESET_BOTH, OP_CORE_RESET,
+    OP_RING_RESET, OP_RING_NOISE, OP_NOISE, OP_UPDATE, OP_SHIFT, OP_UPD_DELAY,
+    OP_UPD_RING_RESET, OP_CAPTURE, OP_ALT, OP_ALT_END
+  } op_t;
+
+  typedef struct {
+    op_t op;
+    config_t word;
+    logic [63:0] first;
+    logic [63:0] second;
+    int count;
+    int line;
+  } command_t;
+
+  command_t commands[$];
+
+  task automatic load_case(string name);
+    string path;
+    string line;
+    string word;
+    config_t value;
+    logic [63:0] other;
+    int number;
+    int items;
+    int fd;
+    int line_number = 0;
+    command_t command;
+    path = {"tests/cases/", name, ".txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal({"cannot open ", path});
+    commands.delete();
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      word = "";
+      items = $sscanf(line, "%s", word);
+      if (items < 1 || word.len() == 0 || word.substr(0, 0) == "#")
+        continue;
+      command = '{op: OP_TAG, word: '0, first: '0, second: '0, count: 1, line: line_number};
+      value = '0;
+      other = '0;
+      number = 0;
+      case (word)
+        "t", "f", "a": begin
+          items = $sscanf(line, "%s %h %d", word, value, number);
+          command.op = word == "a" ? OP_ALT_TAG : OP_TAG;
+          command.first = value[63:0];
+          if (word == "a")
+            command.second = 64'(number);
+          else
+            command.second = word == "f" ? 64'd3 : 64'd0;
+          command.count = (word != "a" && items >= 3) ? number : 1;
+        end
+        "r", "s": begin
+          items = $sscanf(line, "%s %h %h", word, value, other);
+          command.op = word == "r" ? OP_RECORD : OP_STATUS;
+          command.first = value[63:0];
+          command.second = items >= 3 ? other : value[63:0];
+        end
+        "reset", "update", "shift": begin
+          items = $sscanf(line, "%s %h", word, value);
+          command.op = word == "reset" ? OP_RESET : word == "update" ? OP_UPDATE : OP_SHIFT;
+          command.word = value;
+        end
+        "capture": begin
+          items = $sscanf(line, "%s %h %h", word, value, other);
+          command.op = OP_CAPTURE;
+          command.word = value;
+          command.first = other;
+        end
+        "noise", "upd_delay", "upd_ring_reset", "alt_end": begin
+          items = $sscanf(line, "%s %d", word, number);
+          command.op = word == "noise" ? OP_NOISE : word == "upd_delay" ? OP_UPD_DELAY :
+                       word == "alt_end" ? OP_ALT_END : OP_UPD_RING_RESET;
+          command.count = number;
+        end
+        "reset_both": command.op = OP_RESET_BOTH;
+        "core_reset": command.op = OP_CORE_RESET;
+        "ring_reset": command.op = OP_RING_RESET;
+        "ring_noise": command.op = OP_RING_NOISE;
+        "alt": command.op = OP_ALT;
+        default: fatal($sformatf("%s:%0d: unknown command %s", path, line_number, word));
+      endcase
+      commands.push_back(command);
+    end
+    $fclose(fd);
+  endtask
+
+  // expected outputs, two alternatives where a case allows either
+  logic [31:0] tlm_expected0[$];
+  logic [31:0] tlm_expected1[$];
+  int tlm_line0[$];
+  int tlm_line1[$];
+  logic [63:0] srf_expected0[$];
+  logic [63:0] srf_expected1[$];
+  logic [31:0] status_table0[$];
+  logic [31:0] status_table1[$];
+  bit viable0 = 1;
+  bit viable1 = 1;
+  bit checking = 1;
+  int records_since_reset = 0;
+  longint last_record_cycle = 0;
+  longint last_output_cycle = 0;
+  int tlm_checked = 0;
+  int srf_checked = 0;
+
+  function automatic void flush_expected();
+    tlm_expected0.delete();
+    tlm_expected1.delete();
+    tlm_line0.delete();
+    tlm_line1.delete();
+    srf_expected0.delete();
+    srf_expected1.delete();
+    viable0 = 1;
+    viable1 = 1;
+  endfunction
+
+  function automatic void restart_status();
+    status_table0.delete();
+    status_table1.delete();
+    status_table0.push_back('0);
+    status_table1.push_back('0);
+    records_since_reset = 0;
+  endfunction
+
+  // clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 12.5;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    ring_phase_ns = period_ns * (0.2 + 0.6 * real'($urandom_range(1000)) / 1000.0);
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(ring_phase_ns);
+        forever begin
+          #(ring_period_ns / 2.0);
+          ring_clk = ~ring_clk;
+        end
+      end
+    join_none
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // watchdog
+  initial begin
+    #1;
+    wait (cycle >= cycle_limit);
+    fatal($sformatf("watchdog: %0d cycles", cycle_limit));
+  end
+
+  // sink ready generators
+  int tlm_burst = 0;
+  int srf_burst = 0;
+  bit srf_hold = 0;
+  bit noise_active = 0;
+
+  always @(posedge clk) begin
+    settle();
+    if (tlm_mode == 0 && !noise_active) begin
+      tlm_ready = 1'b1;
+    end else if (tlm_burst > 0) begin
+      tlm_burst--;
+    end else begin
+      tlm_ready = chance(55);
+      tlm_burst = chance(10) ? $urandom_range(40, 5) : $urandom_range(3);
+    end
+    if (srf_hold) begin
+      srf_ready = 1'b0;
+    end else if (srf_mode == 0 && !noise_active) begin
+      srf_ready = 1'b1;
+    end else if (srf_burst > 0) begin
+      srf_burst--;
+    end else begin
+      srf_ready = chance(50);
+      srf_burst = chance(20) ? $urandom_range(400, 20) : $urandom_range(5);
+    end
+  end
+
+  // output checkers
+  always @(posedge clk) begin
+    if (rst_n && tlm_valid && tlm_ready) begin
+      last_output_cycle <= cycle;
+      if (checking) check_tlm(tlm_data);
+    end
+    if (rst_n && srf_valid && srf_ready) begin
+      if (verbose) $display("record %016h at cycle %0d", srf_data, cycle);
+      last_output_cycle <= cycle;
+      last_record_cycle <= cycle;
+      if (checking) check_srf(srf_data);
+    end
+  end
+
+  task automatic check_tlm(logic [31:0] data);
+    bit match0 = viable0 && tlm_expected0.size() > 0 && tlm_expected0[0] == data;
+    bit match1 = viable1 && tlm_expected1.size() > 0 && tlm_expected1[0] == data;
+    int skip = -1;
+    tlm_checked++;
+    if (!match0 && !match1) begin
+      // resynchronise on the word if it comes later, so that a loss is reported once
+      if (viable0) begin
+        for (int k = 1; k < tlm_expected0.size() && k < 512 && skip < 0; k++)
+          if (tlm_expected0[k] == data) skip = k;
+      end else begin
+        for (int k = 1; k < tlm_expected1.size() && k < 512 && skip < 0; k++)
+          if (tlm_expected1[k] == data) skip = k;
+      end
+      if (skip > 0) begin
+        fail($sformatf("telemetry word %08h (line %0d) came with %0d words before it missing, the first %08h (line %0d)",
+                       data, viable0 ? tlm_line0[skip] : tlm_line1[skip], skip,
+                       viable0 ? tlm_expected0[0] : tlm_expected1[0], viable0 ? tlm_line0[0] : tlm_line1[0]));
+        repeat (skip + 1) begin
+          if (tlm_expected0.size() > 0) begin void'(tlm_expected0.pop_front()); void'(tlm_line0.pop_front()); end
+          if (tlm_expected1.size() > 0) begin void'(tlm_expected1.pop_front()); void'(tlm_line1.pop_front()); end
+        end
+      end else if (viable0 && tlm_expected0.size() > 0) begin
+        fail($sformatf("telemetry word %08h not expected here, next expected %08h (line %0d)", data,
+                       tlm_expected0[0], tlm_line0[0]));
+      end else if (viable1 && tlm_expected1.size() > 0) begin
+        fail($sformatf("telemetry word %08h not expected here, next expected %08h (line %0d)", data,
+                       tlm_expected1[0], tlm_line1[0]));
+      end else begin
+        fail($sformatf("telemetry word %08h, none expected", data));
+      end
+      return;
+    end
+    if (viable0) begin
+      if (match0) begin void'(tlm_expected0.pop_front()); void'(tlm_line0.pop_front()); end
+      else viable0 = 0;
+    end
+    if (viable1) begin
+      if (match1) begin void'(tlm_expected1.pop_front()); void'(tlm_line1.pop_front()); end
+      else viable1 = 0;
+    end
+  endtask
+
+  task automatic check_srf(logic [63:0] data);
+    bit match0 = viable0 && srf_expected0.size() > 0 && srf_expected0[0] == data;
+    bit match1 = viable1 && srf_expected1.size() > 0 && srf_expected1[0] == data;
+    srf_checked++;
+    records_since_reset++;
+    if (!match0 && !match1) begin
+      if (viable0 && srf_expected0.size() > 0)
+        fail($sformatf("record %016h, expected %016h (%s)", data, srf_expected0[0],
+                       record_diff(data, srf_expected0[0])));
+      else if (viable1 && srf_expected1.size() > 0)
+        fail($sformatf("record %016h, expected %016h (%s)", data, srf_expected1[0],
+                       record_diff(data, srf_expected1[0])));
+      else
+        fail($sformatf("record %016h, none expected", data));
+      if (srf_expected0.size() > 0) void'(srf_expected0.pop_front());
+      if (srf_expected1.size() > 0) void'(srf_expected1.pop_front());
+      return;
+    end
+    if (viable0) begin
+      if (match0) void'(srf_expected0.pop_front());
+      else viable0 = 0;
+    end
+    if (viable1) begin
+      if (match1) void'(srf_expected1.pop_front());
+      else viable1 = 0;
+    end
+  endtask
+
+  function automatic string record_diff(logic [63:0] got, logic [63:0] want);
+    return $sformatf("frame %0d/%0d found %0d/%0d slope %0d/%0d offset %0d/%0d sum %0d/%0d centre %0d/%0d",
+                     got[63:57], want[63:57], got[56], want[56], got[55:52], want[55:52],
+                     got[51:43], want[51:43], got[42:22], want[42:22], got[21:0], want[21:0]);
+  endfunction
+
+  // port trace for debugging
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  always @(posedge clk) begin
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("trace %0d: rst_n %b tag %b/%b %08h tlm %b/%b %08h srf %b/%b %016h", cycle, rst_n,
+               tag_valid, tag_ready, tag_data, tlm_valid, tlm_ready, tlm_data, srf_valid, srf_ready, srf_data);
+  end
+
+  // protocol monitors
+  bit tlm_held = 0;
+  bit srf_held = 0;
+  logic [31:0] tlm_last;
+  logic [63:0] srf_last;
+
+  // nothing is judged before the first reset has acted
+  bit reset_seen = 0;
+
+  always @(negedge rst_n)
+    reset_seen = 1;
+
+  always @(posedge clk) begin
+    if (!rst_n || !reset_seen) begin
+      tlm_held <= 0;
+      srf_held <= 0;
+    end else begin
+      if (tlm_held && (!tlm_valid || tlm_data != tlm_last))
+        fail($sformatf("tlm_data changed or withdrawn while tlm_ready was low (%08h to %08h)", tlm_last, tlm_data));
+      if (srf_held && (!srf_valid || srf_data != srf_last))
+        fail($sformatf("srf_data changed or withdrawn while srf_ready was low (%016h to %016h)", srf_last, srf_data));
+      tlm_held <= tlm_valid && !tlm_ready;
+      srf_held <= srf_valid && !srf_ready;
+      tlm_last <= tlm_data;
+      srf_last <= srf_data;
+    end
+  end
+
+  always @(posedge clk or negedge clk) begin
+    #0.01;
+    if (!rst_n && (tag_ready || tlm_valid || srf_valid))
+      fail($sformatf("tag_ready %b tlm_valid %b srf_valid %b while rst_n is low", tag_ready, tlm_valid, srf_valid));
+  end
+
+  always @(negedge rst_n) begin
+    #0.01;
+    if (reset_seen)
+      if (tag_ready || tlm_valid || srf_valid)
+        fail("outputs not cleared at the assertion of rst_n");
+  end
+
+  always @(posedge ring_clk or negedge ring_clk or negedge ring_rst_n) begin
+    #0.01;
+    if (!ring_rst_n && ring_sdo !== 1'b0)
+      fail("ring_sdo is not 0 while ring_rst_n is low");
+  end
+
+  // input side: acceptance, frames and stalls
+  longint accepted = 0;
+  longint photons_accepted = 0;
+  longint markers_accepted = 0;
+  longint last_marker_cycle = 0;
+  int stall_in_frame = 0;
+  int stall_worst = 0;
+  int ready_low_run = 0;
+
+  // the wait for the bank clear after a reset is not a stall
+  bit after_reset = 1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      after_reset <= 1;
+      stall_in_frame <= 0;
+    end else if (tag_valid && !tag_ready && !after_reset) begin
+      stall_in_frame <= stall_in_frame + 1;
+    end
+    ready_low_run <= (rst_n && tag_valid && !tag_ready) ? ready_low_run + 1 : 0;
+    if (rst_n && tag_valid && tag_ready) begin
+      after_reset <= 0;
+      accepted <= accepted + 1;
+      if (tag_data[31]) begin
+        if (verbose) $display("marker %08h accepted at cycle %0d", tag_data, cycle);
+        markers_accepted <= markers_accepted + 1;
+        last_marker_cycle <= cycle;
+        if (stall_in_frame > stall_worst)
+          stall_worst <= stall_in_frame;
+        stall_in_frame <= 0;
+      end else begin
+        photons_accepted <= photons_accepted + 1;
+      end
+    end
+  end
+
+  // tag source
+  // inputs change a fraction of a period after the edge, never at it, so that
+  // flip-flops behind the block's clock gates cannot race the testbench
+  task automatic settle();
+    #(period_ns * 0.2);
+  endtask
+
+  task automatic send_tag(logic [31:0] data);
+    int waited = 0;
+    if (gaps && chance(15)) begin
+      tag_valid = 1'b0;
+      repeat ($urandom_range(chance(10) ? 60 : 4, 1)) @(posedge clk);
+      settle();
+    end
+    tag_valid = 1'b1;
+    tag_data = data;
+    forever begin
+      @(posedge clk);
+      if (rst_n && tag_ready)
+        break;
+      waited++;
+      if (waited > WAIT_LIMIT)
+        fatal($sformatf("tag %08h not accepted in %0d cycles", data, WAIT_LIMIT));
+    end
+    settle();
+  endtask
+
+  task automatic idle_tags();
+    tag_valid = 1'b0;
+  endtask
+
+  // register ring access
+  bit ring_busy = 0;
+  config_t shadow_expected;
+  config_t core_config;
+
+  task automatic ring_take();
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1;
+  endtask
+
+  task automatic ring_give();
+    ring_busy = 0;
+  endtask
+
+  task automatic ring_shift_in(logic [RING_BITS-1:0] bits);
+    for (int i = 0; i < RING_BITS; i++) begin
+      @(negedge ring_clk);
+      ring_en <= 1'b1;
+      ring_sdi <= bits[i];
+    end
+    @(negedge ring_clk);
+    ring_en <= 1'b0;
+    ring_sdi <= 1'b0;
+  endtask
+
+  task automatic ring_update_pulse();
+    @(negedge ring_clk);
+    ring_upd <= 1'b1;
+    @(negedge ring_clk);
+    ring_upd <= 1'b0;
+  endtask
+
+  int records_at_capture = 0;
+
+  task automatic ring_read(output logic [RING_BITS-1:0] value);
+    @(negedge ring_clk);
+    ring_cap <= 1'b1;
+    ring_en <= 1'b0;
+    @(negedge ring_clk);
+    records_at_capture = records_since_reset;
+    ring_cap <= 1'b0;
+    repeat (4) @(negedge ring_clk);
+    for (int i = 0; i < RING_BITS; i++) begin
+      value[i] = ring_sdo;
+      ring_en <= 1'b1;
+      ring_sdi <= ring_sdo;
+      @(negedge ring_clk);
+    end
+    ring_en <= 1'b0;
+    ring_sdi <= 1'b0;
+  endtask
+
+  // records delivered during the readout came after the snapshot
+  function automatic bit status_known(logic [31:0] status, output string note);
+    int frames = status[7:0];
+    for (int n = records_at_capture; n <= records_since_reset + 2; n++) begin
+      if (n < status_table0.size() && n % 256 == frames) begin
+        if (status == status_table0[n] || status == status_table1[n])
+          return 1;
+        note = $sformatf("expected %08h after %0d frame ends", status_table0[n], n);
+        return 0;
+      end
+    end
+    note = $sformatf("frames field %0d, %0d to %0d records delivered, %0d frame ends known", frames,
+                     records_at_capture, records_since_reset, status_table0.size() - 1);
+    return 0;
+  endfunction
+
+  task automatic check_capture(config_t config_value, bit exact, logic [31:0] status, string where);
+    logic [RING_BITS-1:0] value;
+    string note;
+    ring_read(value);
+    if (value[CONFIG_BITS-1:0] != config_value)
+      fail($sformatf("%s: configuration read %056h, expected %056h", where, value[CONFIG_BITS-1:0], config_value));
+    if (exact) begin
+      if (value[RING_BITS-1:CONFIG_BITS] != status)
+        fail($sformatf("%s: status read %08h, expected %08h", where, value[RING_BITS-1:CONFIG_BITS], status));
+    end else if (!status_known(value[RING_BITS-1:CONFIG_BITS], note)) begin
+      fail($sformatf("%s: status read %08h, %s", where, value[RING_BITS-1:CONFIG_BITS], note));
+    end
+  endtask
+
+  // random values on the ring inputs while ring_rst_n is low, then the first command
+  task automatic ring_reset_body(realtime release_at);
+    while ($realtime + 7.0 < release_at) begin
+      #(5.0 + real'($urandom_range(200)) / 100.0);
+      ring_en = chance(50);
+      ring_cap = chance(30);
+      ring_upd = chance(30);
+      ring_sdi = chance(50);
+    end
+    #(release_at - $realtime);
+    ring_en = 1'b1;
+    ring_sdi = 1'b1;
+    ring_cap = 1'b0;
+    ring_upd = 1'b0;
+    #0.001;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // the two edges after release are ignored and the third shifts in a one, so
+  // the rest of the register must read zero
+  task automatic ring_first_access_check(string where);
+    logic [RING_BITS-1:0] value;
+    repeat (3) @(posedge ring_clk);
+    for (int i = 0; i < RING_BITS; i++) begin
+      @(negedge ring_clk);
+      value[i] = ring_sdo;
+      ring_en <= i < RING_BITS - 1;
+      ring_sdi <= 1'b0;
+    end
+    ring_en <= 1'b0;
+    if (value != {1'b1, {(RING_BITS - 1){1'b0}}})
+      fail($sformatf("%s: ring_sdi was not taken at exactly the third ring_clk edge after ring_rst_n rose, register reads %064h",
+                     where, value));
+  endtask
+
+  task automatic ring_reset_alone(string where);
+    real phase = real'($urandom_range(9900, 100)) / 100.0;
+    ring_take();
+    #(phase);
+    ring_rst_n = 1'b0;
+    shadow_expected = default_config();
+    ring_reset_body($realtime + 2.0 * ring_period_ns);
+    ring_first_access_check(where);
+    check_capture(default_config(), 0, '0, where);
+    ring_give();
+  endtask
+
+  // the next tag in the command list, presented while a core reset is on
+  function automatic bit next_tag(int index, output logic [31:0] data);
+    for (int i = index + 1; i < commands.size(); i++) begin
+      if (commands[i].op == OP_TAG || commands[i].op == OP_ALT_TAG) begin
+        data = commands[i].first[31:0];
+        return 1;
+      end
+      if (commands[i].op != OP_STATUS && commands[i].op != OP_RECORD && commands[i].op != OP_ALT)
+        return 0;
+    end
+    return 0;
+  endfunction
+
+  task automatic present_next(int index);
+    logic [31:0] data;
+    if (next_tag(index, data)) begin
+      tag_valid = 1'b1;
+      tag_data = data;
+    end else begin
+      tag_valid = 1'b0;
+    end
+  endtask
+
+  // the presented tag is taken in the first cycle of tag_ready, by send_tag
+  task automatic wait_tag_ready(string where);
+    int cycles = 0;
+    do begin
+      @(posedge clk);
+      cycles++;
+      if (!rst_n)
+        return;
+      if (cycles > READY_MAX + 2) begin
+        fail($sformatf("%s: tag_ready not raised within %0d cycles of the release", where, READY_MAX));
+        return;
+      end
+    end while (!tag_ready);
+    if (cycles < READY_MIN)
+      fail($sformatf("%s: tag_ready raised %0d cycles after the release, before the banks can be cleared", where, cycles));
+  endtask
+
+  // the ring half of a double reset goes on in the background, so that the
+  // tag presented during the core reset is taken exactly once by send_tag
+  task automatic core_reset_pulse(int index, bit with_ring, string where);
+    real phase = period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0);
+    real ring_offset = real'($urandom_range(6000)) / 100.0 - 30.0;
+    @(posedge clk);
+    #(phase);
+    if (with_ring)
+      fork
+        ring_half_reset(ring_offset, where);
+      join_none
+    if (with_ring && ring_offset < 0.0)
+      #(-ring_offset);
+    rst_n = 1'b0;
+    checking = 0;
+    noise_active = 0;
+    srf_hold = 0;
+    present_next(index);
+    #(4.0 * period_ns);
+    flush_expected();
+    restart_status();
+    core_config = shadow_expected;
+    rst_n = 1'b1;
+    checking = 1;
+    last_record_cycle = cycle;
+    fork
+      wait_tag_ready(where);
+    join_none
+  endtask
+
+  task automatic ring_half_reset(real offset, string where);
+    realtime release_at;
+    if (offset > 0.0)
+      #(offset);
+    ring_rst_n = 1'b0;
+    noise_active = 0;
+    shadow_expected = default_config();
+    release_at = $realtime + 2.0 * ring_period_ns;
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1;
+    ring_reset_body(release_at);
+    ring_first_access_check(where);
+    check_capture(default_config(), 0, '0, where);
+    ring_give();
+  endtask
+
+  // quiet: every expected output delivered and the frame end behind the last record over
+  task automatic wait_quiet(string where);
+    int waited = 0;
+    idle_tags();
+    while (!((viable0 && tlm_expected0.size() == 0 && srf_expected0.size() == 0) ||
+             (viable1 && tlm_expected1.size() == 0 && srf_expected1.size() == 0))) begin
+      @(posedge clk);
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail($sformatf("%s: %0d telemetry words and %0d records missing", where,
+                       tlm_expected0.size(), srf_expected0.size()));
+        flush_expected();
+        return;
+      end
+    end
+    while (cycle - last_record_cycle < READY_MAX + 20 || cycle - last_output_cycle < 40)
+      @(posedge clk);
+  endtask
+
+  // update with the transfer complete before the next command
+  task automatic ring_update(config_t value, string where);
+    wait_quiet(where);
+    ring_take();
+    ring_shift_in({32'h0, value});
+    ring_update_pulse();
+    shadow_expected = value;
+    repeat (3) @(negedge ring_clk);
+    ring_give();
+  endtask
+
+  task automatic upd_after_marker(int delay);
+    longint marker_cycle = last_marker_cycle;
+    while (cycle < marker_cycle + delay) @(posedge clk);
+    ring_take();
+    ring_update_pulse();
+    ring_give();
+  endtask
+
+  // ring reset a number of core cycles after the ring_clk edge that takes ring_upd
+  task automatic upd_ring_reset(int delay);
+    ring_take();
+    @(negedge ring_clk);
+    ring_upd = 1'b1;
+    @(posedge ring_clk);
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_upd = 1'b0;
+      end
+    join_none
+    @(posedge clk);
+    repeat (delay) @(posedge clk);
+    #(period_ns * (0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0));
+    ring_rst_n = 1'b0;
+    shadow_expected = default_config();
+    ring_reset_body($realtime + 2.0 * ring_period_ns);
+    @(negedge ring_clk);
+    ring_en = 1'b0;
+    ring_sdi = 1'b0;
+    ring_give();
+  endtask
+
+  // random traffic, unchecked, ended by a reset
+  task automatic noise(int cycles);
+    int length = cycles / 2 + $urandom_range(cycles / 2);
+    int base = core_config[P+21:P] + (256 << core_config[P+25:P+22]);
+    int spread = 40 << core_config[P+25:P+22];
+    bit accepted_now;
+    checking = 0;
+    noise_active = 1;
+    fork
+      ring_noise_loop();
+    join_none
+    repeat (length) begin
+      @(posedge clk);
+      accepted_now = tag_valid && rst_n && tag_ready;
+      settle();
+      if (!tag_valid || accepted_now) begin
+        if (chance(30)) begin
+          tag_valid = 1'b0;
+        end else begin
+          tag_valid = 1'b1;
+          if (chance(1))
+            tag_data = {1'b1, 31'($urandom)};
+          else if (chance(70))
+            tag_data = {1'b0, 9'($urandom_range(399)), 22'(base - spread + int'($urandom_range(2 * spread)))};
+          else
+            tag_data = {1'b0, 31'($urandom)};
+        end
+      end
+    end
+  endtask
+
+  task automatic ring_noise_loop();
+    ring_take();
+    while (noise_active && ring_rst_n) begin
+      @(negedge ring_clk);
+      if (!noise_active || !ring_rst_n)
+        break;
+      ring_en <= chance(60);
+      ring_sdi <= chance(50);
+      ring_cap <= chance(3);
+      ring_upd <= 1'b0;
+    end
+    ring_en <= 1'b0;
+    ring_cap <= 1'b0;
+    ring_sdi <= 1'b0;
+    ring_give();
+  endtask
+
+  // ring traffic and a ring reset while the core goes on
+  task automatic ring_noise_async();
+    int shifts = $urandom_range(200, 20);
+    repeat ($urandom_range(1500)) @(posedge clk);
+    ring_take();
+    for (int i = 0; i < shifts; i++) begin
+      @(negedge ring_clk);
+      ring_en <= chance(70);
+      ring_sdi <= chance(50);
+    end
+    #(real'($urandom_range(9900, 100)) / 100.0);
+    ring_rst_n = 1'b0;
+    shadow_expected = default_config();
+    ring_reset_body($realtime + 2.0 * ring_period_ns);
+    ring_first_access_check("ring reset in traffic");
+    check_capture(default_config(), 0, '0, "ring reset in traffic");
+    ring_give();
+    $display("ring reset in traffic done at cycle %0d", cycle);
+  endtask
+
+  // sink holds for the backpressure and FIFO runs
+  task automatic srf_hold_two_frames();
+    longint start;
+    longint marker;
+    while (markers_accepted < 2) @(posedge clk);
+    srf_hold = 1;
+    marker = markers_accepted;
+    while (!srf_valid) @(posedge clk);
+    start = cycle;
+    while (markers_accepted < marker + 1 && cycle - start < 3000) @(posedge clk);
+    repeat (600) @(posedge clk);
+    if (!srf_valid)
+      fail("srf_valid fell while srf_ready was held low");
+    $display("srf_ready held low for %0d cycles across marker %0d", cycle - start, marker + 1);
+    srf_hold = 0;
+  endtask
+
+  task automatic fifo_fill_check();
+    longint held;
+    while (markers_accepted < 1) @(posedge clk);
+    srf_hold = 1;
+    while (ready_low_run < 400) @(posedge clk);
+    held = photons_accepted - tlm_checked;
+    if (held < FIFO_WORDS || held > FIFO_WORDS + 8)
+      fail($sformatf("%0d photons held while tag_ready is low, expected the FIFO's %0d", held, FIFO_WORDS));
+    else
+      $display("FIFO full: %0d photons held with tag_ready low", held);
+    srf_hold = 0;
+  endtask
+
+  // one case file
+  task automatic run_case(string name);
+    int i = 0;
+    longint start_cycle = cycle;
+    int tlm_start = tlm_checked;
+    int srf_start = srf_checked;
+    load_case(name);
+    while (i < commands.size()) begin
+      command_t command = commands[i];
+      string where = $sformatf("%s:%0d", name, command.line);
+      case (command.op)
+        OP_TAG: begin
+          repeat (command.count) begin
+            if (command.second[0]) begin tlm_expected0.push_back(command.first[31:0]); tlm_line0.push_back(command.line); end
+            if (command.second[1]) begin tlm_expected1.push_back(command.first[31:0]); tlm_line1.push_back(command.line); end
+            send_tag(command.first[31:0]);
+          end
+          if (!(i + 1 < commands.size() && (commands[i + 1].op == OP_TAG || commands[i + 1].op == OP_ALT_TAG)))
+            idle_tags();
+        end
+        OP_ALT_TAG: begin
+          if (command.second[0]) begin tlm_expected0.push_back(command.first[31:0]); tlm_line0.push_back(command.line); end
+          if (command.second[1]) begin tlm_expected1.push_back(command.first[31:0]); tlm_line1.push_back(command.line); end
+          send_tag(command.first[31:0]);
+          if (!(i + 1 < commands.size() && (commands[i + 1].op == OP_TAG || commands[i + 1].op == OP_ALT_TAG)))
+            idle_tags();
+        end
+        OP_RECORD: begin
+          srf_expected0.push_back(command.first);
+          srf_expected1.push_back(command.second);
+        end
+        OP_STATUS: begin
+          status_table0.push_back(command.first[31:0]);
+          status_table1.push_back(command.second[31:0]);
+        end
+        OP_RESET: begin
+          idle_tags();
+          noise_active = 0;
+          srf_hold = 0;
+          rst_n = 1'b0;
+          ring_rst_n = 1'b0;
+          checking = 0;
+          while (ring_busy) @(negedge ring_clk);
+          ring_busy = 1;
+          repeat (3) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+          ring_en <= 1'b0;
+          ring_cap <= 1'b0;
+          ring_upd <= 1'b0;
+
+          // the load leaves the ring idle for a few cycles after its reset, the
+          // first-edge rule is checked by the reset runs and not here
+          repeat (3) @(negedge ring_clk);
+          ring_shift_in({32'h0, command.word});
+          ring_update_pulse();
+          repeat (3) @(negedge ring_clk);
+          ring_busy = 0;
+          shadow_expected = command.word;
+          core_config = command.word;
+          flush_expected();
+          restart_status();
+          present_next(i);
+          @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b1;
+          checking = 1;
+          last_record_cycle = cycle;
+          fork
+            wait_tag_ready(where);
+          join_none
+        end
+        OP_RESET_BOTH:
+          core_reset_pulse(i, 1, where);
+        OP_CORE_RESET:
+          core_reset_pulse(i, 0, where);
+        OP_RING_RESET:
+          ring_reset_alone(where);
+        OP_RING_NOISE:
+          fork
+            ring_noise_async();
+          join_none
+        OP_NOISE:
+          noise(command.count);
+        OP_UPDATE: begin
+          ring_update(command.word, where);
+        end
+        OP_SHIFT: begin
+          ring_take();
+          ring_shift_in({32'h0, command.word});
+          ring_give();
+        end
+        OP_UPD_DELAY:
+          fork
+            upd_after_marker(command.count);
+          join_none
+        OP_UPD_RING_RESET:
+          upd_ring_reset(command.count);
+        OP_CAPTURE: begin
+          wait_quiet(where);
+          ring_take();
+          check_capture(command.word, 1, command.first[31:0], where);
+          ring_give();
+        end
+        OP_ALT: begin
+        end
+        OP_ALT_END: begin
+          wait_quiet(where);
+          if (command.count == 1 && !viable0)
+            fail($sformatf("%s: the earlier configuration was expected in force", where));
+          if (command.count == 2 && !viable1)
+            fail($sformatf("%s: the updated configuration was expected in force", where));
+          if (viable0 && viable1)
+            $display("%s: both outcomes equal", where);
+          else if (viable0 || viable1)
+            $display("%s: %s configuration in force", where, viable0 ? "earlier" : "updated");
+          flush_expected();
+        end
+      endcase
+      i++;
+    end
+    wait_quiet({name, ": end"});
+    if (tlm_expected0.size() != 0 || srf_expected0.size() != 0)
+      fail($sformatf("%s: outputs missing at the end", name));
+    $display("case %s: %0d telemetry words, %0d records, %0d cycles", name,
+             tlm_checked - tlm_start, srf_checked - srf_start, cycle - start_cycle);
+  endtask
+
+  // runs
+  initial begin
+    string cases[$];
+    string one_case;
+    #1;
+    void'($value$plusargs("test=%s", test));
+
+    // the resets are released for a few cycles first and then asserted, so that
+    // the reset synchronizers see a falling edge as they would from an unknown state
+    checking = 0;
+    #(4.0 * ring_period_ns);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(ring_period_ns);
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    shadow_expected = default_config();
+    core_config = default_config();
+    restart_status();
+    case (test)
+      "cases": begin
+        cases = '{"flat", "slope", "origin", "bin0", "ties", "repeats", "markers"};
+        cycle_limit = 250000;
+      end
+      "saturation": begin
+        cases = '{"saturation"};
+        cycle_limit = 100000;
+      end
+      "workload": begin
+        cases = '{"workload"};
+        cycle_limit = 20000;
+      end
+      "backpressure": begin
+        cases = '{"slope", "ties"};
+        gaps = 1;
+        tlm_mode = 1;
+        srf_mode = 1;
+        srf_hold_test = 1;
+        cycle_limit = 50000;
+      end
+      "fifo_full": begin
+        cases = '{"workload"};
+        fifo_test = 1;
+        cycle_limit = 25000;
+      end
+      "ring": begin
+        cases = '{"ring"};
+        cycle_limit = 160000;
+      end
+      "reset_core": begin
+        cases = '{"reset_core"};
+        tlm_mode = 1;
+        srf_mode = 1;
+        cycle_limit = 50000;
+      end
+      "reset_ring": begin
+        cases = '{"reset_ring"};
+        cycle_limit = 60000;
+      end
+      "reset_both": begin
+        cases = '{"reset_both"};
+        tlm_mode = 1;
+        cycle_limit = 60000;
+      end
+      "ring_reset_sweep": begin
+        cases = '{"sweep"};
+        cycle_limit = 170000;
+      end
+      "reset_after_updates": begin
+        cases = '{"updates"};
+        cycle_limit = 60000;
+      end
+      default: fatal({"unknown test ", test});
+    endcase
+    void'($value$plusargs("gaps=%d", gaps));
+    void'($value$plusargs("tlm_mode=%d", tlm_mode));
+    void'($value$plusargs("srf_mode=%d", srf_mode));
+    if ($value$plusargs("case=%s", one_case))
+      cases = '{one_case};
+    $display("test %s seed %0d period %0.3f ns ring phase %0.3f ns", test, seed, period_ns, ring_phase_ns);
+
+    if (srf_hold_test)
+      fork
+        srf_hold_two_frames();
+      join_none
+    if (fifo_test)
+      fork
+        fifo_fill_check();
+      join_none
+
+    foreach (cases[n])
+      run_case(cases[n]);
+
+    if (test == "workload") begin
+      if (stall_in_frame > stall_worst)
+        stall_worst = stall_in_frame;
+      $display("FIGURE stall_cycles_per_frame %0d", stall_worst);
+      if (stall_worst > STALL_LIMIT)
+        fail($sformatf("%0d stall cycles in one frame, the limit is %0d", stall_worst, STALL_LIMIT));
+    end
+    $display("%0d telemetry words and %0d records checked, %0d cycles", tlm_checked, srf_checked, cycle);
+    finish_run();
+  end
+
+endmodule
