@@ -116,15 +116,18 @@ module ixia_select #(
   logic [2*LEAVES-1:2]       node_valid;
   logic [2*LEAVES-1:2][20:0] node_sum;
   logic [2*LEAVES-1:2][3:0]  node_index;
+  logic [2*LEAVES-1:2][8:0]  node_offset;
   logic [LEAVES-1:1]         node_right;
 
   for (genvar k = 0; k < LEAVES; k++) begin : leaf
     if (k < NUM_SLOPES) begin : bank
       assign node_valid[LEAVES+k] = clears[k];
       assign node_sum[LEAVES+k] = sum_table[k];
+      assign node_offset[LEAVES+k] = offset_table[k];
     end else begin : pad
       assign node_valid[LEAVES+k] = 1'b0;
       assign node_sum[LEAVES+k] = '0;
+      assign node_offset[LEAVES+k] = '0;
     end
     assign node_index[LEAVES+k] = 4'(k);
   end
@@ -161,32 +164,28 @@ module ixia_select #(
     always_ff @(posedge clk) begin
       node_sum[n] <= node_right[n] ? node_sum[2*n+1] : node_sum[2*n];
       node_index[n] <= node_right[n] ? node_index[2*n+1] : node_index[2*n];
+      node_offset[n] <= node_right[n] ? node_offset[2*n+1] : node_offset[2*n];
     end
   end
 
   // tree timing
   logic [LEVELS:1] level_last;
+  logic [LEVELS:2] level_delay;
 
-  assign level_last[1] = last_2;
+  assign level_last = {level_delay, last_2};
 
-  for (genvar l = 2; l <= LEVELS; l++) begin : level
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        level_last[l] <= 1'b0;
-      end else begin
-        level_last[l] <= level_last[l-1];
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_delay <= '0;
+    end else begin
+      level_delay <= level_last[LEVELS-1:1];
     end
   end
 
   // root and result
   logic [3:0] root_index;
-  logic [8:0] left_offset;
-  logic [8:0] right_offset;
 
   assign root_index = node_right[1] ? node_index[3] : node_index[2];
-  assign left_offset = offset_table[node_index[2]];
-  assign right_offset = offset_table[node_index[3]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,7 +200,7 @@ module ixia_select #(
         found <= node_valid[2] || node_valid[3];
         if (node_valid[2] || node_valid[3]) begin
           index <= root_index;
-          offset <= node_right[1] ? right_offset : left_offset;
+          offset <= node_right[1] ? node_offset[3] : node_offset[2];
           sum <= node_right[1] ? node_sum[3] : node_sum[2];
         end else begin
           index <= '0;
