@@ -52,7 +52,10 @@
     "inc": [],
     "data": [
       "tests/cases/bin0.txt",
+      "tests/cases/counts.txt",
       "tests/cases/flat.txt",
+      "tests/cases/heights.txt",
+      "tests/cases/holds.txt",
       "tests/cases/markers.txt",
       "tests/cases/origin.txt",
       "tests/cases/repeats.txt",
@@ -65,6 +68,7 @@
       "tests/cases/sweep.txt",
       "tests/cases/ties.txt",
       "tests/cases/updates.txt",
+      "tests/cases/windows.txt",
       "tests/cases/workload.txt"
     ],
     "seconds": 40,
@@ -80,7 +84,8 @@
       "+test=reset_ring +seed=5",
       "+test=reset_both +seed=6",
       "+test=ring_reset_sweep +seed=7",
-      "+test=reset_after_updates +seed=8"
+      "+test=reset_after_updates +seed=8",
+      "+test=corners +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,13 +4,14 @@
 Each line of a case file is a command to the testbench:
 
   reset CFG            both resets, CFG shifted in and updated before rst_n rises
-  reset_both           both resets at their minimum lengths, the shadow at its defaults
+  reset_both [N]       both resets, the ring one N ring_clk cycles long (2), the shadow at its defaults
   core_reset           rst_n alone at its minimum length
   ring_reset           ring_rst_n alone, then a readback of the defaults
   ring_noise           ring traffic and a ring reset while the core goes on
   noise N              about N cycles of random traffic, ended by a reset
   update CFG           shift and update once the open frame has started
   shift CFG            shift only
+  pass BITS            shift 256 bits in and out again with pauses, no capture or update
   upd_delay N          ring_upd N cycles after the last marker was taken
   upd_ring_reset N     ring_upd, then ring_rst_n N core cycles later
   t TAG [N]            a tag (N times) that is not forwarded
@@ -29,7 +30,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ixia_model import Block, Config, DEFAULTS, MARKER, NUM_SLOPES, decode_record, tag
+from ixia_model import Block, Config, DEFAULTS, MARKER, NUM_SLOPES, Scan, decode_record, histograms, tag
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.path.join(ROOT, "tests", "cases")
@@ -69,10 +70,13 @@ class Case:
         self.block.core_reset()
         self.emit("reset", hex_config(cfg))
 
-    def reset_both(self):
+    def reset_both(self, ring_cycles=None):
         self.block.ring_reset()
         self.block.core_reset()
-        self.emit("reset_both")
+        if ring_cycles is None:
+            self.emit("reset_both")
+        else:
+            self.emit("reset_both", ring_cycles)
 
     def core_reset(self):
         self.block.core_reset()
@@ -92,6 +96,13 @@ class Case:
     def update(self, cfg):
         self.block.update(cfg)
         self.emit("update", hex_config(cfg))
+
+    def pass_bits(self, bits):
+        self.emit("pass", "%064x" % bits)
+
+    def cut_frame(self, photons):
+        """Photons of a frame that a core reset ends, sent back to back."""
+        self.emit_tags([(word, "f" if self.block.forwarded(word) else "t") for word in photons])
 
     def capture(self):
         self.emit("capture", hex_config(self.block.shadow), "%08x" % self.block.status())
@@ -394,6 +405,7 @@ def case_saturation():
     result = case.frame(photons)
     assert result.scans[0].S == 65535 + 10
     assert (result.status >> 16) == 65535
+    case.capture()
     case.frame(surface(g, 1000 + 4 * 205, 0, 0, 400, 400, 0.3, 2))
     case.capture()
     return case
@@ -585,9 +597,180 @@ def case_updates():
     return case
 
 
+def at_shot0(cfg, counts, generator):
+    """Photons at shot 0, where every slope sees the same height, counts[b] in bin b."""
+    photons = []
+    for b, count in sorted(counts.items()):
+        low = cfg.origin + (b << cfg.bin_shift)
+        if count >= 8:
+            photons += [tag(0, low)] * count
+        else:
+            photons += [tag(0, low + generator.randrange(1 << cfg.bin_shift)) for _ in range(count)]
+    return photons
+
+
+def case_heights():
+    case = Case("heights", 116)
+    g = case.random
+
+    # one group per height bit, far above or below the bins. The surface is
+    # smaller than a group, so a group counted by mistake would win.
+    first = Config(slope=SLOPES_A, origin=2000000, step_limit=40)
+    case.reset(first)
+    surf = surface(g, first.origin + 4 * 300, 0, 0, 400, 400, 0.1, 2)
+    groups = []
+    for bit in range(11, 22):
+        groups += [tag(0, first.origin + (1 << bit) + 4 * (60 + 10 * (bit - 11)))] * 50
+    result = case.frame(shuffled(g, surf + groups))
+    assert result.chosen == 0 and result.scans[0].S == len(surf) < 50
+
+    second = first.copy(origin=2200000)
+    case.frame(surface(g, first.origin + 4 * 300, 0, 1, 400, 400, 0.1, 2),
+               actions=[(3, lambda: case.update(second))])
+    surf = surface(g, second.origin + 4 * 300, 0, 0, 400, 400, 0.1, 2)
+    groups = []
+    for bit in range(11, 22):
+        groups += [tag(0, second.origin - (1 << bit) + 4 * (60 + 10 * (bit - 11)))] * 50
+    result = case.frame(shuffled(g, surf + groups))
+    assert result.chosen == 0 and result.scans[0].S == len(surf) < 50
+
+    # wide bins, the surface height has bit 20 set and a smaller cluster
+    # lies where the surface would land without it
+    wide = Config(slope=SLOPES_A, origin=0, bin_shift=12, W=8)
+    case.frame(surface(g, second.origin + 4 * 300, 0, 1, 400, 400, 0.1, 2),
+               actions=[(3, lambda: case.update(wide))])
+    for index in range(2):
+        surf = surface(g, 300 << 12, 0, index, 400, 400, 0.1, 500)
+        decoy = [tag(g.randrange(400), (44 << 12) + g.randrange(4096)) for _ in range(25)]
+        result = case.frame(shuffled(g, surf + decoy))
+        assert result.chosen == 0 and result.scans[0].o > 280
+
+    # the widest bins hold the whole range
+    widest = wide.copy(bin_shift=15, W=4)
+    case.frame([tag(0, 5000)] * 3, actions=[(1, lambda: case.update(widest))])
+    photons = [tag(g.randrange(400), g.randrange(1 << 22)) for _ in range(80)]
+    photons += [tag(g.randrange(400), (100 << 15) + g.randrange(1 << 15)) for _ in range(30)]
+    case.frame(shuffled(g, photons))
+
+    # the top of the range, the surface in the last bins
+    top = Config(slope=SLOPES_A, origin=(1 << 22) - (512 << 2), step_limit=200)
+    case.frame([tag(0, 5000)] * 3, actions=[(1, lambda: case.update(top))])
+    for index in range(3):
+        surf = [tag(g.randrange(400), top.origin + 4 * 496 + g.randrange(64)) for _ in range(40)]
+        back = background(g, 30, top.origin - 500, (1 << 22) - 1, 400)
+        result = case.frame(shuffled(g, surf + back))
+        assert result.chosen == 0 and result.scans[0].o == 496
+    case.capture()
+    return case
+
+
+def case_windows():
+    case = Case("windows", 117)
+    g = case.random
+    slopes = [0, 256, -256, 512, -512, 768, -768, 1024]
+    base = Config(slope=slopes, origin=1000, step_limit=200, tlm_width=48)
+    case.reset(base)
+
+    # every delay line depth, with counts of 256 and more in both halves of a
+    # word. A later cluster sums to a little less than the best window, so a
+    # count that loses a high bit on its way through the line moves the result.
+    case.frame(at_shot0(base, {200: 20}, g))
+    for width in [2, 0, 1] + list(range(3, 33)) + [33, 63]:
+        cfg = base.copy(W=width)
+        window = cfg.window
+        # this frame follows the last-bins frame of the width before; its flat
+        # background keeps every slope above its threshold
+        small = {b: 1 for b in range(240, 440, 2)}
+        small[200 + width] = 30
+        case.frame(at_shot0(base, small, g), actions=[(1, lambda: case.update(cfg))])
+
+        pair = 2 * g.randint(10, 80)
+        high = {b: g.randint(1, 3) for b in range(6)}
+        high[pair] = g.randint(256, 420)
+        high[pair + 1] = g.randint(256, 420)
+        peak = Scan(cfg, histograms(cfg, at_shot0(cfg, high, g))[0]).S
+        start = g.randint(300, 478 - window)
+        spread = {start + i: 0 for i in range(window)}
+        for _ in range(peak - g.randint(20, 60)):
+            spread[start + g.randrange(window)] += 1
+        high.update(spread)
+        result = case.frame(at_shot0(cfg, high, g))
+        assert result.chosen == 0 and result.scans[0].o <= pair + 1
+
+        # a surface in the last bins, then a smaller peak in the same width
+        last = {511 - b: 30 for b in range(min(window, 4))}
+        result = case.frame(at_shot0(cfg, last, g))
+        assert result.scans[0].o == 512 - window
+
+    # one frame per slope, its own line in the top bins
+    case.frame(at_shot0(base, {100: 20}, g), actions=[(1, lambda: case.update(base))])
+    for k in range(NUM_SLOPES):
+        photons = []
+        for _ in range(40):
+            shot = g.randrange(400)
+            photons.append(tag(shot, base.origin + 4 * 500 + g.randrange(48) + ((shot * slopes[k]) >> 8)))
+        result = case.frame(photons)
+        assert result.chosen == k, (k, result.chosen)
+    case.capture()
+    return case
+
+
+def case_counts():
+    case = Case("counts", 118)
+    g = case.random
+    cfg = Config(slope=SLOPES_A, origin=1000)
+    case.reset(cfg)
+    mixed = [tag(0, 1000 + 4 * 260)] * 600
+    mixed += [tag(g.randrange(400), g.randint(1000, 3000)) for _ in range(345)]
+    result = case.frame(shuffled(g, mixed) + [tag(0, 1000 + 4 * 260)] * 11400)
+    assert result.status >> 16 == 12345
+    case.capture()
+    case.frame([tag(1, 1000 + 4 * 261)] * 9)
+    case.capture()
+    return case
+
+
+def case_holds():
+    case = Case("holds", 119)
+    g = case.random
+    cfg = random_config(g)
+    case.reset(cfg)
+    case.frame(busy_frame(g, cfg, 150))
+    case.pass_bits(g.getrandbits(256))
+    case.frame(busy_frame(g, cfg, 150))
+    case.capture()
+
+    # core resets while the FIFO is read at full rate
+    for count in (120, 300):
+        case.cut_frame(busy_frame(g, cfg, count))
+        case.core_reset()
+        case.frame(busy_frame(g, cfg, 100))
+        case.capture()
+        case.frame(busy_frame(g, cfg, 100))
+        case.capture()
+
+    # the ring stays in reset while the core starts again, so frame 0 takes
+    # the defaults and not the last transfer
+    case.reset_both(ring_cycles=60)
+    result = case.frame(busy_frame(g, DEFAULTS, 150))
+    assert result.cfg == DEFAULTS
+    case.capture()
+    case.pass_bits(g.getrandbits(256))
+
+    # updates after a core reset
+    other = random_config(g)
+    case.core_reset()
+    case.frame(busy_frame(g, DEFAULTS, 100), actions=[(10, lambda: case.update(other))])
+    result = case.frame(busy_frame(g, other, 100))
+    assert result.cfg == other
+    case.capture()
+    return case
+
+
 CASES = [case_flat, case_slope, case_origin, case_bin0, case_ties, case_repeats, case_markers,
          case_saturation, case_workload, case_ring, case_reset_core, case_reset_ring,
-         case_reset_both, case_sweep, case_updates]
+         case_reset_both, case_sweep, case_updates, case_heights, case_windows, case_counts,
+         case_holds]
 
 
 def main():

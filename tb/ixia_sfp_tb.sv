@@ -125,7 +125,7 @@ module ixia_sfp_tb;
   typedef enum {
     OP_TAG, OP_ALT_TAG, OP_RECORD, OP_STATUS, OP_RESET, OP_RESET_BOTH, OP_CORE_RESET,
     OP_RING_RESET, OP_RING_NOISE, OP_NOISE, OP_UPDATE, OP_SHIFT, OP_UPD_DELAY,
-    OP_UPD_RING_RESET, OP_CAPTURE, OP_ALT, OP_ALT_END
+    OP_UPD_RING_RESET, OP_CAPTURE, OP_ALT, OP_ALT_END, OP_PASS
   } op_t;
 
   typedef struct {
@@ -133,6 +133,7 @@ module ixia_sfp_tb;
     config_t word;
     logic [63:0] first;
     logic [63:0] second;
+    logic [RING_BITS-1:0] pattern;
     int count;
     int line;
   } command_t;
@@ -145,6 +146,7 @@ module ixia_sfp_tb;
     string word;
     config_t value;
     logic [63:0] other;
+    logic [RING_BITS-1:0] pattern;
     int number;
     int items;
     int fd;
@@ -161,7 +163,7 @@ module ixia_sfp_tb;
       items = $sscanf(line, "%s", word);
       if (items < 1 || word.len() == 0 || word.substr(0, 0) == "#")
         continue;
-      command = '{op: OP_TAG, word: '0, first: '0, second: '0, count: 1, line: line_number};
+      command = '{op: OP_TAG, word: '0, first: '0, second: '0, pattern: '0, count: 1, line: line_number};
       value = '0;
       other = '0;
       number = 0;
@@ -199,7 +201,16 @@ module ixia_sfp_tb;
                        word == "alt_end" ? OP_ALT_END : OP_UPD_RING_RESET;
           command.count = number;
         end
-        "reset_both": command.op = OP_RESET_BOTH;
+        "reset_both": begin
+          items = $sscanf(line, "%s %d", word, number);
+          command.op = OP_RESET_BOTH;
+          command.count = items >= 2 ? number : 2;
+        end
+        "pass": begin
+          items = $sscanf(line, "%s %h", word, pattern);
+          command.op = OP_PASS;
+          command.pattern = pattern;
+        end
         "core_reset": command.op = OP_CORE_RESET;
         "ring_reset": command.op = OP_RING_RESET;
         "ring_noise": command.op = OP_RING_NOISE;
@@ -577,6 +588,44 @@ module ixia_sfp_tb;
     ring_sdi <= 1'b0;
   endtask
 
+  task automatic ring_pause(int cycles);
+    repeat (cycles) begin
+      @(negedge ring_clk);
+      ring_en <= 1'b0;
+      ring_sdi <= 1'b0;
+    end
+  endtask
+
+  // without ring_cap the shift register must hold its bits across pauses,
+  // so a pattern shifted in comes out unchanged
+  task automatic ring_pass(logic [RING_BITS-1:0] bits, string where);
+    logic [RING_BITS-1:0] value;
+    ring_take();
+    for (int i = 0; i < RING_BITS; i++) begin
+      if (i == RING_BITS / 2)
+        ring_pause(12);
+      @(negedge ring_clk);
+      ring_en <= 1'b1;
+      ring_sdi <= bits[i];
+    end
+    ring_pause(16);
+    @(negedge ring_clk);
+    for (int i = 0; i < RING_BITS; i++) begin
+      if (i == RING_BITS / 4) begin
+        ring_en <= 1'b0;
+        repeat (12) @(negedge ring_clk);
+      end
+      value[i] = ring_sdo;
+      ring_en <= 1'b1;
+      ring_sdi <= 1'b0;
+      @(negedge ring_clk);
+    end
+    ring_en <= 1'b0;
+    if (value != bits)
+      fail($sformatf("%s: shifted %064h through the ring, read back %064h", where, bits, value));
+    ring_give();
+  endtask
+
   // records delivered during the readout came after the snapshot
   function automatic bit status_known(logic [31:0] status, output string note);
     int frames = status[7:0];
@@ -696,14 +745,14 @@ module ixia_sfp_tb;
 
   // the ring half of a double reset goes on in the background, so that the
   // tag presented during the core reset is taken exactly once by send_tag
-  task automatic core_reset_pulse(int index, bit with_ring, string where);
+  task automatic core_reset_pulse(int index, bit with_ring, int ring_cycles, string where);
     real phase = period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0);
     real ring_offset = real'($urandom_range(6000)) / 100.0 - 30.0;
     @(posedge clk);
     #(phase);
     if (with_ring)
       fork
-        ring_half_reset(ring_offset, where);
+        ring_half_reset(ring_offset, ring_cycles, where);
       join_none
     if (with_ring && ring_offset < 0.0)
       #(-ring_offset);
@@ -724,14 +773,14 @@ module ixia_sfp_tb;
     join_none
   endtask
 
-  task automatic ring_half_reset(real offset, string where);
+  task automatic ring_half_reset(real offset, int ring_cycles, string where);
     realtime release_at;
     if (offset > 0.0)
       #(offset);
     ring_rst_n = 1'b0;
     noise_active = 0;
     shadow_expected = default_config();
-    release_at = $realtime + 2.0 * ring_period_ns;
+    release_at = $realtime + real'(ring_cycles) * ring_period_ns;
     while (ring_busy) @(negedge ring_clk);
     ring_busy = 1;
     ring_reset_body(release_at);
@@ -972,9 +1021,9 @@ module ixia_sfp_tb;
           join_none
         end
         OP_RESET_BOTH:
-          core_reset_pulse(i, 1, where);
+          core_reset_pulse(i, 1, command.count, where);
         OP_CORE_RESET:
-          core_reset_pulse(i, 0, where);
+          core_reset_pulse(i, 0, 0, where);
         OP_RING_RESET:
           ring_reset_alone(where);
         OP_RING_NOISE:
@@ -1005,6 +1054,8 @@ module ixia_sfp_tb;
         end
         OP_ALT: begin
         end
+        OP_PASS:
+          ring_pass(command.pattern, where);
         OP_ALT_END: begin
           wait_quiet(where);
           if (command.count == 1 && !viable0)
@@ -1099,6 +1150,10 @@ module ixia_sfp_tb;
       "reset_after_updates": begin
         cases = '{"updates"};
         cycle_limit = 60000;
+      end
+      "corners": begin
+        cases = '{"heights", "windows", "counts", "holds"};
+        cycle_limit = 400000;
       end
       default: fatal({"unknown test ", test});
     endcase
