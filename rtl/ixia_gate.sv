@@ -127,11 +127,17 @@ module ixia_gate #(
   logic                    bypass;
   logic                    refill;
   logic                    enqueue;
+  logic                    next_valid;
+  logic [30:0]             next_data;
 
   assign output_free = !tlm_valid || pop;
   assign bypass = push && output_free && stored == '0;
   assign refill = output_free && stored != '0;
   assign enqueue = push && !bypass;
+
+  // the next output word is chosen ahead of tlm_ready, which arrives late
+  assign next_valid = stored != '0 || push;
+  assign next_data = stored != '0 ? entries[head] : tag_3;
 
   always_ff @(posedge clk) begin
     if (enqueue) begin
@@ -155,14 +161,11 @@ module ixia_gate #(
         head <= head == POINTER_BITS'(ENTRIES - 1) ? '0 : head + 1'b1;
       end
       stored <= stored + COUNT_BITS'(enqueue) - COUNT_BITS'(refill);
-      if (refill) begin
-        tlm_valid <= 1'b1;
-        tlm_data <= {1'b0, entries[head]};
-      end else if (bypass) begin
-        tlm_valid <= 1'b1;
-        tlm_data <= {1'b0, tag_3};
-      end else if (pop) begin
-        tlm_valid <= 1'b0;
+      if (output_free) begin
+        tlm_valid <= next_valid;
+      end
+      if (output_free && next_valid) begin
+        tlm_data <= {1'b0, next_data};
       end
       credit_return <= 2'(pop) + 2'(drop);
     end

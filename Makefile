@@ -1,0 +1,121 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN := ixia_sfp
+WORK ?= build/$(DESIGN)
+WORK_HOME := $(abspath $(WORK))
+CONFIG := $(abspath flow/config.mk)
+NUM_CORES ?= 8
+NUM_SLOPES ?= 8
+SDC ?= constraints/func.sdc
+
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+  || ls rtl/*.sv)
+RTL_FILES := $(abspath $(RTL))
+
+RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/base
+LOGS := $(WORK_HOME)/logs/sky130hd/$(DESIGN)/base
+REPORTS := $(WORK_HOME)/reports/sky130hd/$(DESIGN)/base
+STAMPS := $(WORK_HOME)/stamps
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) NUM_SLOPES=$(NUM_SLOPES) \
+  VERILOG_FILES="$(RTL_FILES)" SDC_FILE=$(abspath $(SDC))
+
+# stage inputs, hashed by content
+SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(wildcard $(dir $(SDC))*.tcl) flow/config.mk flow/sram_views.py
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/netlist.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/padding.tcl flow/detail_place.tcl
+CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl
+ROUTE_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/post_global_route.tcl
+FINAL_INPUTS = $(STAMPS)/route
+
+# run_stage name, inputs, ORFS targets, result: the stage runs again only when
+# the hash of its inputs differs from the one stamped after its last success
+define run_stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( (echo "$(NUM_SLOPES) $(RTL_FILES)"; cat $(2)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(ORFS) $(3); \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: views synth floorplan place cts route final ci-flow check-floorplan check-placed report-place \
+  check-logs clean-flow
+
+views:
+	@python3 flow/sram_views.py --out $(WORK_HOME)/views
+
+synth: views
+	$(call run_stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
+	@python3 flow/cell_count.py $(REPORTS)/synth_stat.txt $(WORK_HOME)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),do-place,3_place.odb)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),do-cts,4_cts.odb)
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),do-route,5_route.odb)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds,6_final.gds)
+
+# checks on the placed design, run in the flow's own environment
+check-placed:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.py) RUN_LOG_NAME_STEM=check_floorplan
+
+check-logs:
+	python3 flow/check_logs.py $(LOGS)
+
+ci-flow: place
+	$(MAKE) --no-print-directory check-placed check-floorplan check-logs
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# timing and area of the placed design; CONGESTION=1 adds a trial global route
+report-place:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=report_place \
+	  $(if $(CONGESTION),CONGESTION=1)
+
+# verification and sign-off
+SIGNOFF_CONFIG := signoff/ixia_sfp.toml
+SIGNOFF_CORES ?= 6
+
+.PHONY: bench xprop early test signoff
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/bench 2>&1 | tee build/bench.log
+	@tail -n 1 build/bench.log | grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)"
+
+xprop:
+	sh tests/xprop/run.sh
+
+# constraints and taps of the placed design, in every mode and corner
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) 2>&1 | tee build/early.log
+	@tail -n 1 build/early.log | grep -q "^SIGNOFF PARTIAL"
+
+test: bench xprop ci-flow early
+
+signoff: final xprop check-floorplan
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff.log
+	@tail -n 1 build/signoff.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"

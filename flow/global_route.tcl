@@ -1,0 +1,8 @@
+source $::env(HOOKS)/padding.tcl
+
+# signals stay on met1 to met4; met5 carries only the chip's grid
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1

@@ -1,0 +1,11 @@
+# port budgets count from the built tree, so the constraints are read again
+# and the flow's repair (held back by SKIP_CTS_REPAIR_TIMING) runs here
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+
+source $::env(HOOKS)/padding.tcl
+detailed_placement
+check_placement -verbose
