@@ -109,6 +109,12 @@ bench:
 xprop:
 	sh tests/xprop/run.sh
 
+# scan shift through every chain of the final netlist, or of NETLIST= or ODB=
+.PHONY: scan-sim
+scan-sim:
+	python3 tests/scan/scan_sim.py --results $(RESULTS) $(if $(NETLIST),--netlist $(abspath $(NETLIST))) \
+	  $(if $(ODB),--odb $(abspath $(ODB)))
+
 # constraints and taps of the placed design, in every mode and corner
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) 2>&1 | tee build/early.log
@@ -116,6 +122,6 @@ early: place
 
 test: bench xprop ci-flow early
 
-signoff: final xprop check-floorplan
+signoff: final xprop check-floorplan scan-sim
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff.log
 	@tail -n 1 build/signoff.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"

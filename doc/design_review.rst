@@ -30,8 +30,9 @@ does not exist yet is marked planned.
      - The word read behind a marker is discarded and the read pointer steps
        back one. A slot is freed only once its read is final, which adds one
        cycle to the frame end.
-     - ``test=marker``, markers back to back at one tag per cycle with the
-       FIFO full
+     - ``test=cases`` (markers back to back and empty frames),
+       ``test=workload`` and ``test=fifo_full`` (a marker at every frame end
+       with the FIFO full)
    * - 2
      - After power-up the banks hold random data, and after a core reset in
        mid-frame they hold partial counts. The first record and tracker step
@@ -50,8 +51,10 @@ does not exist yet is marked planned.
      - A ring reset alone leaves the core's configuration unchanged, and a
        core reset alone reloads the shadow. Status uses a four-phase
        handshake that is idle in both reset states.
-     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``, each
-       after one and after two updates and in each cycle of a transfer
+     - ``test=reset_after_updates`` (a core reset after one and after two
+       updates), ``test=reset_core``, ``test=reset_ring``,
+       ``test=reset_both`` and ``test=ring_reset_sweep`` (a ring reset in
+       each core cycle of a transfer)
    * - 4
      - ``srf_ready`` is held low across two frame ends. The next record is
        ready about 284 cycles later and overwrites the waiting one, since the
@@ -69,7 +72,8 @@ does not exist yet is marked planned.
      - The tree is registered after each level, with the first level between
        neighbouring banks (two cycles added). Each stage keeps 2 ns of setup
        slack at ss.
-     - routed timing of the tree stages at ss, planned
+     - placed timing of the tree stages at ss (runs/placement.rst); routed
+       timing planned
    * - 6
      - Slope 256, frame length 400, ``bin_shift`` 2, W 16. The next frame's
        surface lies 100 bins from the finished frame's offset, but the
@@ -121,14 +125,15 @@ does not exist yet is marked planned.
        0 tie with the first full window and win on the lower offset.
      - minor
      - Only windows wholly inside the 512 bins count.
-     - ``test=bins``
+     - ``test=cases`` (photons in bins 0 to 3 with W 8) and ``test=corners``
+       (every window width)
    * - 13
      - Five north-row macros with 40 um gaps need 2,639 um, wider than a 3:2
        core at 48% utilization (2,602 um at 4.51 mm2).
      - minor
      - The core width is set by the row and the height by the 48% rule
        (about 1.54:1).
-     - floorplan at the first synthesis's cell area, planned
+     - the floorplan at the measured cell area (runs/placement.rst)
    * - 14
      - The write port and read address bits 7:4 sit on the macro edge away
        from the bank loop, so the write-back and the read address route
@@ -136,7 +141,7 @@ does not exist yet is marked planned.
      - minor
      - The route is budgeted inside the loop cycle, about 10.3 ns of 12.5 ns
        at ss (estimate).
-     - placed timing of the bank paths, planned
+     - placed timing of the bank paths (runs/placement.rst)
    * - 15
      - A ring reset during an update clears the shadow while the core copies
        it. The ring reset reaches the core through its synchronizer two
@@ -144,8 +149,8 @@ does not exist yet is marked planned.
      - serious
      - The copy goes to a staging register and is kept only after five quiet
        core cycles with no toggle change and no ring reset seen.
-     - ``test=reset_ring``, the ring reset swept over every core cycle of a
-       transfer
+     - ``test=ring_reset_sweep``, the ring reset swept over every core cycle
+       of a transfer
    * - 16
      - The window centre is held in bins, so a change of the histogram
        origin moves the telemetry window off the surface.
