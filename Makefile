@@ -102,6 +102,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: bench xprop early test signoff
 
 bench:
+	@mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bench 2>&1 | tee build/bench.log
 	@tail -n 1 build/bench.log | grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)"
@@ -117,6 +118,7 @@ scan-sim:
 
 # constraints and taps of the placed design, in every mode and corner
 early: place
+	@mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) 2>&1 | tee build/early.log
 	@tail -n 1 build/early.log | grep -q "^SIGNOFF PARTIAL"
 
