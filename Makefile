@@ -99,7 +99,7 @@ report-place:
 SIGNOFF_CONFIG := signoff/ixia_sfp.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: bench xprop early test signoff
+.PHONY: bench xprop early test signoff picture
 
 bench:
 	@mkdir -p build
@@ -127,3 +127,16 @@ test: bench xprop ci-flow early
 signoff: final xprop check-floorplan scan-sim
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff.log
 	@tail -n 1 build/signoff.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
+
+# layout picture of a stage's database for runs/, e.g. make picture STAGE=3_place
+STAGE ?= 6_final
+picture:
+	@mkdir -p $(WORK_HOME)/picture
+	openroad -python -exit flow/layout_dump.py $(RESULTS)/$(STAGE).odb $(WORK_HOME)/picture/$(STAGE).json
+	$(PYTHON_EXE) flow/layout_picture.py $(WORK_HOME)/picture/$(STAGE).json runs/$(STAGE).png 900 600
+
+# worst setup slack of each unit and compare tree stage, e.g. make report-units UNITS_STAGE=3_place
+UNITS_STAGE ?= 3_place
+report-units:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_units.tcl) RUN_LOG_NAME_STEM=report_units_$(UNITS_STAGE) \
+	  UNITS_STAGE=$(UNITS_STAGE)

@@ -21,8 +21,10 @@ Sizing
 ``NUM_SLOPES`` sets the number of shear units, histogram banks and window
 scans, and it moves the size more than any other choice. It is 8 in this
 revision and may take any value from 6 to 9. It is fixed after the first
-synthesis to the value whose cell count comes nearest 38,000 cells. The cell
-count of the first synthesis is to be measured.
+synthesis to the value whose cell count comes nearest 38,000 cells. The first
+synthesis gave 79,722 cells at 8 slopes in the flow's delay mapping and 40,859
+in an area mapping, and 8 slopes were kept (runs/sizing.rst gives the counts
+at 6, 7 and 8 slopes and the reasons).
 
 The block contains ``NUM_SLOPES + 1`` SRAMs, one per bank and one for the input
 FIFO. Each is a ``sky130_sram_1kbyte_1rw1r_32x256_8`` macro (479.78 x 397.5 um)
@@ -185,7 +187,8 @@ setup uncertainty                                  0.4
 total against 12.5                                 10.3
 =================================================  ========
 
-The placed slack of the loop is to be measured.
+After placement the bank's worst path, the write data into port 0, has 4.1
+ns of setup slack at ss with ideal clocks (runs/placement.rst).
 
 Frame end
 ---------
@@ -212,38 +215,38 @@ and the record is loaded.
 
    * - step
      - cycles
-   * - marker to bank, pipeline drain
-     - 8
-   * - 256 reads and clears
-     - 256
-   * - window pipeline after the last read
+   * - marker read to scan start (marker check, discarded word, drain)
+     - 7
+   * - scan start to the last word registered at the bank
+     - 258
+   * - window pipeline to its done
      - 4
-   * - threshold, shared multiplier, one bank a cycle
-     - 10
-   * - compare tree (three stages) and tracker
-     - 5
-   * - word read behind the marker, discarded
-     - 1
+   * - threshold, one bank a cycle, and the three tree stages
+     - 14
+   * - tracker
+     - 8
+   * - record, configuration and restart of the FIFO read
+     - 4
    * - total, marker leaving the FIFO to the next photon leaving it
-     - 284 of 300
+     - 295 of 300
 
-The threshold step takes ``NUM_SLOPES + 2`` cycles and the tree one stage per
-level, so at 9 slopes the total is 286 cycles. While a surface record still
+The total was measured in simulation of the RTL. The selector takes
+``NUM_SLOPES + 3 + ceil(log2(NUM_SLOPES))`` cycles, so at 9 slopes the total
+would be 297 cycles. While a surface record still
 waits on ``srf_ready``, the sequence holds before the selector step. This time
 is not in the budget, and the FIFO absorbs arrivals meanwhile.
 
 FIFO and telemetry queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frame end holds the FIFO read for 284 cycles. At one tag per cycle the
+The frame end holds the FIFO read for 295 cycles. At one tag per cycle the
 256-word FIFO takes the first 256 arrivals, so from an empty FIFO the input
 stalls for about 30 cycles at the first frame end. From then on the input and
 the output both run at one word per cycle and the FIFO stays full. Every later
 frame end therefore stalls the input for the whole sequence plus the delay of
-the registered ``tag_ready``, about 286 cycles a frame and 14 cycles under the
-limit of 300. The FIFO depth serves bursty input, since a drained FIFO absorbs
-up to 256 arrivals during a frame end without a stall. The stall per frame in
-the sustained workload is to be measured.
+the registered ``tag_ready``. The FIFO depth serves bursty input, since a drained FIFO absorbs
+up to 256 arrivals during a frame end without a stall. The sustained workload
+of the bench measures 293 stall cycles per frame, 7 under the limit of 300.
 
 The telemetry queue must cover the whole credit round trip, from a FIFO read
 until the credit of that photon is seen by the read decision again. A photon
@@ -290,8 +293,8 @@ mode ``scan_en`` and ``scan_mode`` are 1 and the SRAMs are deselected.
 
 Scan is full, so every flip-flop is a scan flip-flop. Chains 0 to 7 hold the
 ``clk`` flip-flops and chain 8 the ``ring_clk`` flip-flops. No chain crosses a
-domain and none ends on the first stage of a synchronizer. The chain lengths
-are to be measured after scan insertion.
+domain and none ends on the first stage of a synchronizer. At 8 slopes the
+``clk`` chains hold 1,265 or 1,266 flip-flops and the ``ring_clk`` chain 488.
 
 Clock gates are ``ixia_clock_gate`` cells on ``sky130_fd_sc_hd__sdlclkp_4``
 with ``scan_en`` as the test enable, which opens all gates during shift. The
@@ -405,69 +408,70 @@ Floorplan
 ---------
 
 Utilization is the flow's figure, standard cells plus macros over the core
-area, and it is 48% at the floorplan. The core size follows from the macros, an
-estimate of the standard-cell area and the rule. The standard-cell area is to
-be measured at the first synthesis.
+area, and it is 48% at the floorplan. The floorplan script derives the core
+from the synthesized cell area, with every flip-flop counted as its scan
+twin, and the macro area. The figures below are those of the first full
+synthesis (80,145 cells).
 
-================================  ========================================
+================================  ==================================================
 quantity                          value
-================================  ========================================
+================================  ==================================================
 macros                            9 x 479.78 x 397.5 um = 1.716 mm2
-standard cells                    about 0.45 mm2
-core at 48%                       (1.716 + 0.45) / 0.48 = 4.51 mm2
-core width, north row             5 x 479.78 + 6 x 40 = 2,639 um
-core height                       4.51 mm2 / 2,639 um = 1,710 um
-aspect ratio                      about 1.54:1
-central channel height            1,710 - 2 x (397.5 + 40) = 835 um
-cell density outside the macros   0.45 / (4.51 - 1.716) = 16%
-================================  ========================================
+standard cells with scan          0.620 mm2
+core at 48%                       (1.716 + 0.620) / 0.48 = 4.87 mm2
+core width, north row             2 x 40 + 5 x 479.78 + 4 x 60 = 2,719 um
+core height                       4.87 mm2 / 2,719 um = 1,792 um
+aspect ratio                      1.52:1
+central channel height            1,792 - 2 x (397.5 + 48) = 901 um
+cell density outside the macros   0.620 / (4.87 - 1.716) = 20%
+================================  ==================================================
 
-A 3:2 core of the same area would be 2,602 um wide, 37 um short of the north
-row. The width is therefore set by the row and the height by the rule, and the
-resulting 1.54:1 is within the outline's "about 3:2". The outline is fixed at
-RTL freeze from the measured cell area, and another value of ``NUM_SLOPES``
-changes the rows.
+The width is set by the north row and the height by the rule. The SRAMs
+stand 60 um apart, because narrower channels between them crowd the side
+pins, and 40 um from the core's west and east edges. Each row keeps a strip
+of about 48 um to the north or south core edge for the port 0 pins, with
+both supply straps of the chip grid in it. The outline is fixed at RTL
+freeze from the measured cell area.
 
 The north row holds, from west to east, the FIFO and banks 0 to 3, mirrored
 (``MX``) so that their read edges (port 1) face south. The south row holds
 banks 4 to 7 under banks 0 to 3 in ``R0``, with their read edges facing north.
-Each row keeps a 40 um strip to the core edge for the port 0 pins, and 40 um
-between macros for the side pins. Macro positions are given from the core's
-west edge, before snapping to the placement grid.
+Every macro edge lies 1.5 um above a multiple of the 6.9 um global routing
+cell. The read and write pins are met4 rectangles 1.06 um deep, so each pin
+then lies wholly in the routing cell on the free side of its edge.
 
-======  =====  ============  ============  ===========
-macro   row    x (um)        orientation   read edge
-======  =====  ============  ============  ===========
-FIFO    north  40.00         MX            south
-bank 0  north  559.78        MX            south
-bank 1  north  1,079.56      MX            south
-bank 2  north  1,599.34      MX            south
-bank 3  north  2,119.12      MX            south
-bank 4  south  559.78        R0            north
-bank 5  south  1,079.56      R0            north
-bank 6  south  1,599.34      R0            north
-bank 7  south  2,119.12      R0            north
-======  =====  ============  ============  ===========
+======  =====  ============  ============  ============  ===========
+macro   row    x (um)        y (um)        orientation   read edge
+======  =====  ============  ============  ============  ===========
+FIFO    north  50.14         1,356.60      MX            south
+bank 0  north  590.18        1,356.60      MX            south
+bank 1  north  1,129.76      1,356.60      MX            south
+bank 2  north  1,669.80      1,356.60      MX            south
+bank 3  north  2,209.38      1,356.60      MX            south
+bank 4  south  590.18        59.40         R0            north
+bank 5  south  1,129.76      59.40         R0            north
+bank 6  south  1,669.80      59.40         R0            north
+bank 7  south  2,209.38      59.40         R0            north
+======  =====  ============  ============  ============  ===========
 
-The south row sits 40 um above the core's south edge and the north row 40 um
-below its north edge.
+Positions are the macros' lower left corners in die coordinates.
 
-The central channel holds the photon path from west to east. The input stage
-and the FIFO write port are at the west end, and the broadcast trunk runs along
-the middle of the channel. Each bank's shear unit, read-increment-write loop
-and window scan sit against its macro's read edge. The first level of the
-compare tree sits between neighbouring banks (0-1, 2-3, 4-5, 6-7), and the rest
-of the selector is at the centre. The tracker, the telemetry gate and the
-output registers are at the east end. The ring, the reset synchronizers and the
-scan control sit in the free south-west corner under the FIFO, about 560 x 437
-um.
+The central channel holds the standard cells. Global placement is timing
+driven and uses no fence but one: the ring, the reset synchronizers and the
+scan control are held in the free south-west corner under the FIFO during
+global placement, and released before legalization. The photon path then
+settles from the input stage at the west end along the channel, each bank's
+loop near its macro's read edge, and the tracker, the telemetry gate and the
+output registers at the east end.
 
 Pins are on the west and east edges only, because the north and south edges
 abut other beam channels. The west edge carries 54 pins (``clk``, ``rst_n``,
 ``tag_*``, ``ring_*``, ``scan_en``, ``scan_mode``, ``scan_in``) and the east
-edge 109 (``tlm_*``, ``srf_*``, ``scan_out``). The photon input and the
-outputs are placed along the channel span, and the ring and reset pins near the
-south-west corner. Signals are routed on met1 to met4.
+edge 109 (``tlm_*``, ``srf_*``, ``scan_out``). From north to south, the west
+edge carries ``tag_*`` beside the FIFO's write port, then ``clk`` and ``rst_n``
+in the channel, then the scan and ring pins at the south-west corner. The east
+edge carries ``tlm_*``, ``srf_*`` and ``scan_out`` along the channel. Pins are
+on met3, and signals are routed on met1 to met4.
 
 Power grid
 ----------
@@ -502,8 +506,9 @@ distance the lower index. The previous choice is the index held by the tracker
 from the last frame that found a surface, 0 after a core reset. Every candidate
 already carries its index through the tree. The base revision keeps at least 2
 ns of setup slack at ss on each tree stage for the wider compare. A stage holds
-one 21-bit compare and select, about 3.5 ns at ss, and the wire of one hop. The
-slack of the routed base revision is to be measured.
+one 21-bit compare and select, about 3.5 ns at ss, and the wire of one hop.
+After placement the three stages have 4.9, 5.5 and 4.5 ns of slack with ideal
+clocks (runs/placement.rst). Their routed slack is still open.
 
 ECO 2 adds a sticky saturation flag, set by the ``sat_event`` of any bank and
 read in status bit ``P+109``, which reads 0 in the base revision. The flag is

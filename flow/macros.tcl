@@ -50,10 +50,12 @@ for { set column 0 } { $column <= ($banks + 1) / 2 } { incr column } {
   lappend columns [expr { [microns [$core xMin]] + ceil($offset / $site_width - 1e-6) * $site_width }]
 }
 
-# top edges 0.8 um above a multiple of 6.9 um, which the router got through
-# where other offsets overflowed beside the macro pins
+# Edges 1.5 um above a multiple of the 6.9 um routing cell. The read and
+# write pins are met4 rectangles 1.06 um deep, and at 0.8 um the pins of the
+# south row's read edge reached into the routing cell below the edge, whose
+# vertical capacity the macro takes, so global routing overflowed there.
 set grid 6.9
-set lift 0.8
+set lift 1.5
 set limit [expr { [microns [$core yMax]] - $::env(SRAM_EDGE_MARGIN) }]
 set north_top [expr { floor(($limit - $lift) / $grid) * $grid + $lift }]
 set limit [expr { [microns [$core yMin]] + $::env(SRAM_EDGE_MARGIN) + $height }]

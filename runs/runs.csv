@@ -1,0 +1,5 @@
+run,date,commit,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count,cell area um2,record
+size-6-7-8,2026-12-25,7ca18c2,synthesis,,,,,,444093 / 498179 / 550684,sizing.rst
+place-1,2026-12-25,7ca18c2,placement,+0.022,0,+0.127,5 (trial route),,,placement.rst
+place-2,2026-12-25,2b03131,placement,+0.946,0,+0.130,,,683563,placement.rst
+route-1,2026-12-25,2b03131,global route (stopped),+0.139,0,+0.151,2 after repair,,,routing.rst
