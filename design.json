@@ -58,6 +58,7 @@
       "tests/cases/holds.txt",
       "tests/cases/markers.txt",
       "tests/cases/origin.txt",
+      "tests/cases/reload.txt",
       "tests/cases/repeats.txt",
       "tests/cases/reset_both.txt",
       "tests/cases/reset_core.txt",

@@ -164,7 +164,8 @@ does not exist yet is marked planned.
      - serious
      - The reload goes through the same staging register and quiet window,
        and a toggle change inside the window copies again.
-     - ``test=reset_core``. The case of an update at the reload is planned.
+     - ``test=reset_after_updates``, a ring update swept over every core
+       cycle from 40 before to 10 after the reload, and ``test=reset_core``
    * - 18
      - Tie-break ECO at 9 slopes: 7 minus a distance of 8 underflows, so the
        farthest slope gets the largest key.

@@ -20,7 +20,11 @@ Each line of a case file is a command to the testbench:
   r RECORD [RECORD1]   the next surface record, or one of two
   s STATUS [STATUS1]   the status field after that frame end
   capture CFG STATUS   ring_cap and readback once the block is quiet
-  alt, alt_end MODE    two outcomes allowed between them, MODE 1 or 2 demands one
+  alt, alt_end MODE    two outcomes allowed between them, MODE 1 or 2 demands one,
+                       3 the one that the last reload_update allows
+  reload_reset         rst_n alone, timing tag_ready's rise from the release
+  reload_update N CFG  CFG shifted in, rst_n alone, and ring_upd at the ring_clk
+                       edge N core cycles before tag_ready rises (after it if N < 0)
 """
 
 import copy
@@ -152,6 +156,31 @@ class Case:
         self.emit("s", "%08x" % result_a.status, "%08x" % result_b.status)
         assert result_a.record != result_b.record
         return block_a, block_b, result_a, result_b
+
+    def reload_frames(self, frames, new):
+        """Frames after a core reset that meets an update of the shadow to new:
+        frame 0 on the old configuration (a) or the new one (b), later frames
+        on the new one."""
+        self.block.core_reset()
+        block_a = copy.deepcopy(self.block)
+        block_a.update(new)
+        block_b = copy.deepcopy(self.block)
+        block_b.shadow = new.copy()
+        block_b.core_reset()
+        self.emit("alt")
+        results = []
+        for photons in frames:
+            mask = [int(block_a.forwarded(word)) | (int(block_b.forwarded(word)) << 1) for word in photons]
+            result_a = block_a.frame(list(photons))
+            result_b = block_b.frame(list(photons))
+            for word, bits in zip(photons, mask):
+                self.emit("a", "%08x" % word, bits)
+            self.emit("t", "%08x" % MARKER)
+            self.emit("r", "%016x" % result_a.record, "%016x" % result_b.record)
+            self.emit("s", "%08x" % result_a.status, "%08x" % result_b.status)
+            results.append((result_a, result_b))
+        self.block = block_b
+        return results
 
     def write(self):
         path = os.path.join(OUT, self.name + ".txt")
@@ -597,6 +626,38 @@ def case_updates():
     return case
 
 
+def case_reload():
+    case = Case("reload", 120)
+    g = case.random
+
+    # the surface runs at slope 96, which only the first set holds, so the
+    # record of frame 0 shows the configuration in force
+    first = Config(slope=SLOPES_A, origin=1000, W=8, tlm_width=40, step_limit=30)
+    second = first.copy(slope=[0, 24, -24, 180, -180, 300, -300, 450], W=20, C=6, tlm_width=64)
+    case.reset(first)
+    case.frame(busy_frame(g, first, 60))
+
+    def reload_frame(index):
+        photons = surface(g, 2000, 96, index, 400, 400, 0.15, 3)
+        photons += background(g, 20, 1000, 3000, 400)
+        return shuffled(g, photons)
+
+    case.emit("reload_reset")
+    case.block.core_reset()
+    case.frame(reload_frame(0))
+    case.frame(reload_frame(1))
+
+    for lead in range(40, -11, -1):
+        new = second if lead % 2 == 0 else first
+        case.emit("reload_update", lead, hex_config(new))
+        results = case.reload_frames([reload_frame(0), reload_frame(1)], new)
+        frame0_a, frame0_b = results[0]
+        assert frame0_a.record != frame0_b.record
+        assert frame0_a.chosen != frame0_b.chosen
+        case.emit("alt_end", 3)
+    return case
+
+
 def at_shot0(cfg, counts, generator):
     """Photons at shot 0, where every slope sees the same height, counts[b] in bin b."""
     photons = []
@@ -769,7 +830,7 @@ def case_holds():
 
 CASES = [case_flat, case_slope, case_origin, case_bin0, case_ties, case_repeats, case_markers,
          case_saturation, case_workload, case_ring, case_reset_core, case_reset_ring,
-         case_reset_both, case_sweep, case_updates, case_heights, case_windows, case_counts,
+         case_reset_both, case_sweep, case_updates, case_reload, case_heights, case_windows, case_counts,
          case_holds]
 
 

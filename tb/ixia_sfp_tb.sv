@@ -125,7 +125,7 @@ module ixia_sfp_tb;
   typedef enum {
     OP_TAG, OP_ALT_TAG, OP_RECORD, OP_STATUS, OP_RESET, OP_RESET_BOTH, OP_CORE_RESET,
     OP_RING_RESET, OP_RING_NOISE, OP_NOISE, OP_UPDATE, OP_SHIFT, OP_UPD_DELAY,
-    OP_UPD_RING_RESET, OP_CAPTURE, OP_ALT, OP_ALT_END, OP_PASS
+    OP_UPD_RING_RESET, OP_CAPTURE, OP_ALT, OP_ALT_END, OP_PASS, OP_RELOAD_RESET, OP_RELOAD_UPDATE
   } op_t;
 
   typedef struct {
@@ -206,6 +206,12 @@ module ixia_sfp_tb;
           command.op = OP_RESET_BOTH;
           command.count = items >= 2 ? number : 2;
         end
+        "reload_update": begin
+          items = $sscanf(line, "%s %d %h", word, number, value);
+          command.op = OP_RELOAD_UPDATE;
+          command.count = number;
+          command.word = value;
+        end
         "pass": begin
           items = $sscanf(line, "%s %h", word, pattern);
           command.op = OP_PASS;
@@ -214,6 +220,7 @@ module ixia_sfp_tb;
         "core_reset": command.op = OP_CORE_RESET;
         "ring_reset": command.op = OP_RING_RESET;
         "ring_noise": command.op = OP_RING_NOISE;
+        "reload_reset": command.op = OP_RELOAD_RESET;
         "alt": command.op = OP_ALT;
         default: fatal($sformatf("%s:%0d: unknown command %s", path, line_number, word));
       endcase
@@ -789,6 +796,118 @@ module ixia_sfp_tb;
     ring_give();
   endtask
 
+  // core reset against a ring update at the configuration reload
+  realtime ready_delay = 0.0;
+  realtime reload_rise = 0.0;
+  realtime reload_offset = 0.0;
+  int reload_demand = 0;
+
+  task automatic reload_assert(int index);
+    rst_n = 1'b0;
+    checking = 0;
+    noise_active = 0;
+    srf_hold = 0;
+    present_next(index);
+  endtask
+
+  task automatic reload_release(string where);
+    flush_expected();
+    restart_status();
+    core_config = shadow_expected;
+    rst_n = 1'b1;
+    checking = 1;
+    last_record_cycle = cycle;
+    reload_rise = 0.0;
+    fork
+      wait_tag_ready(where);
+      begin
+        @(posedge tag_ready);
+        reload_rise = $realtime;
+      end
+    join_none
+  endtask
+
+  // tag_ready's rise is timed from the clk edge before the release, which the
+  // update sweep then places against a ring_clk edge
+  task automatic reload_reset(int index, string where);
+    realtime release_edge;
+    @(posedge clk);
+    release_edge = $realtime + 4.0 * period_ns;
+    #(period_ns * 0.3);
+    reload_assert(index);
+    #(4.0 * period_ns);
+    reload_release(where);
+    wait (reload_rise > 0.0);
+    ready_delay = reload_rise - release_edge;
+    $display("%s: tag_ready rose %0.0f cycles after the release", where, ready_delay / period_ns);
+  endtask
+
+  // The release is placed so that tag_ready, if it keeps the time measured by
+  // reload_reset, rises between lead - 1 and lead cycles after the ring_clk edge
+  // that takes ring_upd. The order is judged on the rise actually seen, because
+  // an update inside the reload copy may delay it.
+  task automatic reload_update(int lead, config_t value, int index, string where);
+    realtime ring_edge;
+    realtime clock_edge;
+    realtime update_edge;
+    realtime release_edge;
+    real phase;
+    int edges = 0;
+    if (ready_delay == 0.0)
+      fatal({where, ": no reload_reset before the update sweep"});
+    ring_take();
+    ring_shift_in({32'h0, value});
+
+    // find the ring_clk edge and the release edge
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    @(posedge clk);
+    clock_edge = $realtime;
+    phase = (ring_edge - clock_edge) / period_ns;
+    phase -= $floor(phase);
+    if (phase * period_ns < 0.001 || (1.0 - phase) * period_ns < 0.001)
+      fatal($sformatf("%s: ring_clk edges fall on clk edges, the order of a trial is a race", where));
+    do begin
+      edges++;
+      update_edge = ring_edge + edges * ring_period_ns;
+      release_edge = clock_edge + period_ns * $floor((update_edge + lead * period_ns - ready_delay - clock_edge) / period_ns);
+    end while (release_edge < clock_edge + 5.0 * period_ns);
+
+    // reset and release
+    #(period_ns * 0.3);
+    reload_assert(index);
+    #(release_edge + 0.3 * period_ns - $realtime);
+    reload_release(where);
+
+    // the update goes on in the background, so that the tag presented during
+    // the reset is taken exactly once by send_tag
+    reload_demand = -1;
+    fork
+      reload_update_pulse(value, update_edge, release_edge + ready_delay, where);
+    join_none
+  endtask
+
+  task automatic reload_update_pulse(config_t value, realtime update_edge, realtime ready_edge, string where);
+    #(update_edge - 0.5 * ring_period_ns - 1.0 - $realtime);
+    @(negedge ring_clk);
+    ring_upd <= 1'b1;
+    @(posedge ring_clk);
+    if ($realtime - update_edge > 0.01 || update_edge - $realtime > 0.01)
+      fatal($sformatf("%s: ring_upd taken at %0.3f ns, planned for %0.3f ns", where, $realtime, update_edge));
+    shadow_expected = value;
+    core_config = value;
+    @(negedge ring_clk);
+    ring_upd <= 1'b0;
+    ring_give();
+
+    // which configurations frame 0 may take
+    wait (reload_rise > 0.0);
+    reload_offset = (reload_rise - update_edge) / period_ns;
+    reload_demand = reload_offset > 12.0 ? 2 : reload_offset < 0.0 ? 1 : 0;
+    if (reload_rise - ready_edge > 0.01)
+      $display("%s: tag_ready rose %0.0f cycles late", where, (reload_rise - ready_edge) / period_ns);
+  endtask
+
   // quiet: every expected output delivered and the frame end behind the last record over
   task automatic wait_quiet(string where);
     int waited = 0;
@@ -1056,11 +1175,23 @@ module ixia_sfp_tb;
         end
         OP_PASS:
           ring_pass(command.pattern, where);
+        OP_RELOAD_RESET:
+          reload_reset(i, where);
+        OP_RELOAD_UPDATE:
+          reload_update(command.count, command.word, i, where);
         OP_ALT_END: begin
+          int demand;
           wait_quiet(where);
-          if (command.count == 1 && !viable0)
+          if (command.count == 3)
+            wait (reload_demand >= 0);
+          demand = command.count == 3 ? reload_demand : command.count;
+          if (command.count == 3)
+            $display("%s: ring_upd taken %0.2f cycles before tag_ready rose, %s, frame 0 on %s", where,
+                     reload_offset, demand == 1 ? "old required" : demand == 2 ? "new required" : "either allowed",
+                     viable0 && viable1 ? "both" : viable0 ? "old" : viable1 ? "new" : "neither");
+          if (demand == 1 && !viable0)
             fail($sformatf("%s: the earlier configuration was expected in force", where));
-          if (command.count == 2 && !viable1)
+          if (demand == 2 && !viable1)
             fail($sformatf("%s: the updated configuration was expected in force", where));
           if (viable0 && viable1)
             $display("%s: both outcomes equal", where);
@@ -1148,8 +1279,8 @@ module ixia_sfp_tb;
         cycle_limit = 170000;
       end
       "reset_after_updates": begin
-        cases = '{"updates"};
-        cycle_limit = 60000;
+        cases = '{"updates", "reload"};
+        cycle_limit = 260000;
       end
       "corners": begin
         cases = '{"heights", "windows", "counts", "holds"};

@@ -1,0 +1,45 @@
+The project's own checks
+========================
+
+Each check below was run on the design and on a damaged copy, and failed on
+the copy. The damaged copies were made in build folders and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - on the design
+     - damaged copy and what it reported
+   * - floorplan and scan targets
+     - ``make check-floorplan``
+     - all targets met (place-2)
+     - bank 5 turned, ``tlm_valid`` moved to the north edge and one chain
+       cut: 5 failures, exit 2
+   * - placed design
+     - ``make check-placed``
+     - pass (place-2)
+     - grid vias over bank 5 removed and bank 6 moved onto it: macro
+       overlap, DPL-0033 and PSM-0069 (unconnected VDD on both SRAMs)
+   * - constraints that match nothing
+     - ``make check-logs``
+     - pass (place-2)
+     - an SDC naming a missing pin: STA-0363 and STA-0473 found, exit 1
+   * - four-state control outputs after reset
+     - ``make xprop``
+     - ``XPROP PASS``
+     - resets removed from ``ixia_frame``: ``tag_ready`` unknown at
+       431,750 ns, ``XPROP FAIL``, exit 1
+   * - scan shift through every chain
+     - ``make scan-sim``
+     - ``SCAN PASS`` on place-2, 9 chains
+     - a link cut, a scan enable tied to 0, a closed clock gate, and a flop
+       moved between domains: ``SCAN FAIL``, exit 1, each; a missing and a
+       truncated netlist also fail
+
+The four-state check runs the RTL from an all-unknown start in Icarus after
+both resets, through one frame, an empty frame and a ring capture. The scan
+check shifts a distinct sequence through each chain in shift mode with
+Verilator (two-state, zero delay), so it tests the chain function and each
+chain's clock domain, not the shift timing, which the ``shift`` mode of
+sign-off times.
