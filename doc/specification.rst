@@ -476,10 +476,15 @@ on met3, and signals are routed on met1 to met4.
 Power grid
 ----------
 
-The block's grid uses met1 rails along the cell rows and vertical met4 straps.
-Because met5 belongs to the chip's grid, the block carries only met5 straps on
-the chip grid's pitch. These straps are the block's supply pins, and they also
-reach the met4 sides of the SRAM power rings. No signal is routed on met5.
+The block's grid uses met1 rails along the cell rows (0.48 um) and vertical
+met4 straps (1.6 um on a 27.6 um pitch). Because met5 belongs to the chip's
+grid, the block carries only horizontal met5 straps on the chip grid's pitch:
+3.2 um wide, with a VDD strap centred 20 um and a VSS strap centred 0 um above
+every multiple of 40 um from the die origin. These straps are the block's
+supply pins, and they also cross the met4 sides of the SRAM power rings,
+which connect to them through a macro grid. The 40 um pitch puts a strap of
+each net in every strip between an SRAM row and the core edge. No signal is
+routed on met5.
 
 Static IR drop is at most 3% per rail, taking 3 mW for each SRAM macro (about
 1.7 mA at 1.80 V, 15 mA for nine). The standard-cell power comes from the
@@ -488,11 +493,18 @@ activity of the sustained workload and is to be measured, as is the drop.
 Clock trees
 -----------
 
-The ``clk`` tree starts at its west pin and is built from a trunk along the
-central channel, with branches north and south to each bank. The SRAM clock
-pins are balanced to the registers of their bank, not to a separate macro tree,
-because the read data and the write data pass directly between the macro and
-those registers. The ``ring_clk`` tree is local to the south-west corner.
+Both trees are built by the flow's tree builder from the pins on the west
+edge, with no trunk or H-tree of the project's own. The builder puts the
+SRAM clock pins on a tree of their own and balances its latency against the
+register tree with delay buffers at the root. After global routing the
+register latency at ss runs from 4.2 ns, and the SRAM clock pins lie between
+5.2 and 5.7 ns, so the SRAMs see their clock late against the early
+registers. Every path between the SRAMs and the bank registers meets setup
+and hold with this tree. The ``ring_clk`` tree serves the south-west corner.
+
+The clock structure that the data flow calls for, a trunk along the central
+channel with the SRAM clock pins on the leaves of their bank's registers, is
+not built yet.
 
 ECO provisions
 --------------

@@ -48,3 +48,22 @@ The macro edges now lie 1.5 um above a multiple of 6.9 um, so each pin
 rectangle is wholly inside the routing cell on the free side of its edge
 (0.44 um of margin on the south row's read edge). The run from the floorplan
 with this change is route-3 in the table.
+
+Result
+------
+
+With the macros moved (route-3, commit c717dc1, met2 adjustment back at
+0.35), the initial global route needed its extra iterations as before and
+ended with no overflow, and the incremental route after repair (105 buffers
+for 13 capacitance violations, 18 hold buffers) also ended clean:
+
+.. code-block:: text
+
+   met1            506028        155304           30.69%             0 /  0 /  0
+   met2            534133        134055           25.10%             0 /  0 /  0
+   met3            570981        101889           17.84%             0 /  0 /  0
+   met4            368494         18521            5.03%             0 /  0 /  0
+   Total          1979636        409769           20.70%             0 /  0 /  0
+   [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing then started from this database.
