@@ -64,7 +64,8 @@ proc buffer_tile { net pins master tile prefix } {
   set inputs {}
   set k 0
   foreach key [lsort [array names groups]] {
-    set buffer [odb::dbInst_create $block $master ${prefix}_$k]
+    # instance and net names differ, since a Verilog netlist cannot reuse one
+    set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$k]
     set output [odb::dbNet_create $block ${prefix}_$k]
     set sum_x 0
     set sum_y 0
