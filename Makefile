@@ -49,7 +49,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: views synth floorplan place cts route final ci-flow check-floorplan check-placed report-place \
+.PHONY: views synth floorplan place cts route final closure ci-flow check-floorplan check-placed report-place \
   check-logs clean-flow
 
 views:
@@ -73,6 +73,25 @@ route: cts
 
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds,6_final.gds)
+
+# closure round on the routed database: slew, capacitance, clock sinks left on
+# tree nets and antennas, then the final report and GDS of that database
+CLOSURE_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/closure
+CLOSURE_INPUTS = $(STAMPS)/final flow/eco_closure.tcl flow/padding.tcl
+
+closure: final
+	@hash=$$( (echo "$(NUM_SLOPES) $(RTL_FILES)"; cat $(CLOSURE_INPUTS)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(CLOSURE_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/closure 2>/dev/null)" ]; then \
+	  echo "closure: inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/closure; \
+	  start=$$(date +%s); \
+	  $(ORFS) FLOW_VARIANT=closure BASE_RESULTS=$(RESULTS) run RUN_SCRIPT=$(abspath flow/eco_closure.tcl) \
+	    RUN_LOG_NAME_STEM=closure; \
+	  $(ORFS) FLOW_VARIANT=closure do-6_report do-gds; \
+	  echo "closure: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
+	  echo $$hash > $(STAMPS)/closure; \
+	fi
 
 # checks on the placed design, run in the flow's own environment
 check-placed:
@@ -124,7 +143,7 @@ early: place
 
 test: bench xprop ci-flow early
 
-signoff: final xprop check-floorplan scan-sim
+signoff: closure xprop check-floorplan scan-sim
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff.log
 	@tail -n 1 build/signoff.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
 

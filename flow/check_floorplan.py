@@ -12,7 +12,7 @@ SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 DOMAINS = [("clk", 8), ("ring_clk", 1)]
 ASPECT = (1.35, 1.75)
 UTILIZATION_TOLERANCE = 1.0
-TOP_EDGE_GRID = (6.9, 0.8)
+TOP_EDGE_GRID = (6.9, 1.5)
 CHIP_GRID = (40.0, {"VDD": 20.0, "VSS": 0.0})
 MEAN_HOP_LIMIT = 50.0
 
@@ -201,10 +201,10 @@ def check_macros(block):
             check(inst.getOrient() == orient and facing == read_side,
                   "%s is %s with its read port facing %s" % (inst.getName(), inst.getOrient(), facing))
             top = microns(block, box.yMax())
-            offset = (top - lift) / grid
-            check(abs(offset - round(offset)) < 0.01,
-                  "%s top edge %.2f um is %.1f um above a multiple of %.1f um" % (
-                      inst.getName(), top, lift, grid))
+            offset = top - grid * int(top / grid)
+            check(abs(offset - lift) < 0.01,
+                  "%s top edge %.2f um lies %.2f um above a multiple of %.1f um (target %.1f)" % (
+                      inst.getName(), top, offset, grid, lift))
     for k in range(north_count, slopes):
         upper = banks[k - north_count][0].getBBox()
         lower = banks[k][0].getBBox()
@@ -294,6 +294,8 @@ def check_layers(block):
     check(os.environ.get("MIN_ROUTING_LAYER") == "met1" and os.environ.get("MAX_ROUTING_LAYER") == "met4",
           "flow routes signals on %s to %s" % (os.environ.get("MIN_ROUTING_LAYER"),
                                                os.environ.get("MAX_ROUTING_LAYER")))
+    # li1 below met1 carries the router's pin access, so only higher layers count
+    top_level = block.getDataBase().getTech().findLayer(max(SIGNAL_LAYERS)).getRoutingLevel()
     above = set()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
@@ -308,7 +310,7 @@ def check_layers(block):
             if opcode == odb.dbWireDecoder.END_DECODE:
                 break
             layer = decoder.getLayer()
-            if layer is not None and layer.getRoutingLevel() > 0 and layer.getName() not in SIGNAL_LAYERS:
+            if layer is not None and layer.getRoutingLevel() > top_level:
                 above.add(net.getName())
     check(not above, "no signal wire above met4 (%d nets)" % len(above))
 

@@ -5,4 +5,4 @@ place-2,2026-12-25,2b03131,placement,+0.946,0,+0.130,,,683563,placement.rst
 route-1,2026-12-25,2b03131,global route (stopped),+0.139,0,+0.151,2 after repair,,,routing.rst
 route-2,2026-12-25,687c061 with met2 at 0.2 (not kept),global route (stopped),,,,64,,,routing.rst
 route-3,2026-12-25,c717dc1,detailed route (stopped),+0.267 (clk paths),0,+0.146,0,,,routing.rst and netlist_checks.rst
-route-4,2026-12-25,8d9ef2d,detailed route,,,,0,,,netlist_checks.rst
+route-4,2026-12-25,8d9ef2d,GDS,+0.701,0,+0.097,0,0,700737,signoff_base.rst

@@ -1,0 +1,70 @@
+First whole sign-off run
+========================
+
+``signoff run signoff/ixia_sfp.toml -j 12 --record`` ran on the final
+database of route-4 (commit 8d9ef2d, 6_final.odb and 6_final.gds) and took
+24 minutes, most of it in DRC. Its figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ixia_sfp (not signed off): 25 passed; failed: antenna, clocks,
+   electrical; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, ss
+     - +0.701 ns
+   * - setup slack, shift, ss
+     - +6.530 ns
+   * - hold slack, func, ff
+     - +0.097 ns
+   * - clock latency, skew, port skew
+     - 4.41 ns, 0.82 ns, 0.36 ns
+   * - power on the sustained workload
+     - 97.7 mW (54.9 mW in the SRAMs)
+   * - static IR drop
+     - 0.033% (0.6 mV), fed over every met5 pin shape
+   * - utilization
+     - 50.6% (cells, taps and macros over the core)
+   * - router violations, DRC, LVS
+     - 0, 0, pass
+   * - logic cells
+     - 77,665 (80,145 synthesized)
+
+Slack, equivalence, the RTL comparison, gate-level simulation, crossings,
+structure, placement, grid, routing, DRC, LVS, power and IR drop pass. The
+SRAM figures rest on its typical view and are estimates, and the DRC deck
+does not look inside the SRAMs.
+
+What failed
+-----------
+
+.. code-block:: text
+
+   fail nets: 1 nets break an antenna rule: lane[4].bank/memory/net3831 on met3
+     at lane[4].bank/memory/macro/csb1 (ratio 13077.20, at most 12341.60)
+   fail slew/func/ss_100C_1v60: 262 pins over; worst lane[3].bank/_948_/Y
+     1.916 ns (at most 1.486)
+   fail capacitance/func/ss_100C_1v60: 9 pins over; worst
+     lane[6].bank/memory/macro/dout1[0] 68.24 fF (at most 27.56)
+   fail slew/func/tt_025C_1v80: 362.34 ps (at most 150),
+     ring/active[214]$_DFF_PN0_/CLK; 1 of 10615 pins over
+
+The antenna repair after detailed routing stopped after its five rounds with
+one net left, on the chip select of bank 4's read port. The slew and
+capacitance misses are a few long nets that the flow's repair, which reads
+the flow's own extraction, left within its limits. The clock pin is a
+register that the tree builder left on a net that also drives eleven leaf
+buffers across 600 um.
+
+Fix
+---
+
+A scripted closure round on the routed database (``make closure``,
+``flow/eco_closure.tcl``) repairs slew and capacitance with a 10% margin,
+gives each register left on such a tree net a buffer of its own, removes the
+wires of every net whose cells were added, resized or moved, routes again,
+repairs antennas and writes the database for the final report and GDS.

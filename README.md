@@ -9,55 +9,68 @@ tracker moves the telemetry window toward it. Photons inside the window leave
 on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
-`sky130_sram_1kbyte_1rw1r_32x256_8` macros, about 80,000 synthesized cells
-and full scan. It is **not signed off**: the design has been placed and its
-clock tree built, and routing, GDS and the full sign-off run are still open.
+`sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells and full
+scan. It is **not signed off**. The first whole sign-off run on the routed
+design (route-4, commit 8d9ef2d) passed 25 checks, including setup and hold in
+both modes at every corner, equivalence, gate-level simulation, DRC and LVS,
+and failed antenna (1 net), electrical (slew and capacitance on a few long
+nets) and clocks (1 register clock pin). A closure round on the routed
+database for those three is scripted (`make closure`) and not yet signed off.
 
-![placed design](runs/3_place.png)
+![routed design](runs/6_final.png)
 
-The picture shows the placed design of run place-2: the FIFO and banks 0 to 3
-in the north row, banks 4 to 7 in the south row, the photon path in the
-central channel, inputs and the ring on the west edge and outputs on the
-east edge.
+The picture shows the routed design of route-4: the FIFO and banks 0 to 3 in
+the north row, banks 4 to 7 in the south row, the cells of the photon path in
+the central channel (clock buffers in yellow), inputs and the ring on the west
+edge and outputs on the east edge.
 
 ## Targets
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock | 80 MHz, setup at ss 1.60 V 100 C with 5% OCV | +0.946 ns WNS after placement, ideal clocks | place-2, 2b03131 |
-| core clock after the clock tree | as above | +0.139 ns WNS (all groups), +0.572 ns on `clk` register paths | route-1, 2b03131 |
-| hold | at ss and ff | +0.151 ns at ff after the clock tree | route-1, 2b03131 |
-| throughput | one photon per cycle, frame end within 300 cycles | 293 stall cycles per frame | bench `test=workload`, 4e0a8c1 |
-| outline | about 3:2, 48% utilization | core 2,719 x 1,792 um (1.52), 47.9% at the floorplan | place-2, 2b03131 |
-| pins | inputs and ring west, outputs east, none north or south | met | `check-floorplan`, place-2 |
-| layers | signals on met1 to met4 | met (flow setting and check) | `check-floorplan`, place-2 |
-| scan | full scan, 8 `clk` chains and 1 `ring_clk` chain | 10,615 flops, chains of 1,265/1,266 and 488 | `make scan-sim`, place-2 |
-| static IR drop | 3% per rail, 3 mW per SRAM | not measured yet | |
-| cells | about 38,000 (locked limit 76,000) | 80,145 synthesized, 40,859 area-mapped | runs/sizing.rst |
+Figures are from the sign-off run on route-4 (commit 8d9ef2d, runs/signoff.csv)
+unless another run is named.
 
-Timing figures rest on the SRAM's typical Liberty view derated by 10% and are
-estimates.
+| target | specification | measured | status |
+|---|---|---|---|
+| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.701 ns | met |
+| setup, shift, ss | 50 ns (20 MHz) | +6.530 ns | met |
+| hold, every mode and corner | 0 | +0.097 ns (func, ff) | met |
+| port budgets | 5.0 / 6.25 / 40 ns | constrained from the mean clock arrival, port skew 0.36 ns | met |
+| throughput | frame end within 300 cycles | 293 stall cycles per frame (bench) | met |
+| outline | about 3:2, 48% | core 2,719 x 1,792 um (1.52), 47.7% at the floorplan, 50.6% final | met |
+| pins | inputs and ring west, outputs east | `check-floorplan` | met |
+| layers | signals on met1 to met4 | no signal wire on met5 | met |
+| static IR drop | 3% per rail, 3 mW per SRAM | 0.033% (fed over every met5 pin) | met |
+| power | | 97.7 mW on the sustained workload (estimate) | |
+| DRC, LVS | clean | 0 violations, LVS pass | met |
+| antenna | clean | 1 net over | open, closure round |
+| slew, capacitance | Liberty and SDC limits | 262 pins over slew, 9 over capacitance at ss | open, closure round |
+| clock pin slew | 150 ps at tt | 362 ps on 1 of 10,615 pins | open, closure round |
+| mutants | 26 of 30 | 25 of 30, five traced as unobservable | open |
+| cells | about 38,000 (locked limit 76,000) | 80,145 synthesized, 40,859 area-mapped | see runs/sizing.rst |
+
+SRAM timing and power rest on its typical Liberty view, derated by 10% for
+timing, and are estimates.
 
 ## Status
 
 Closed:
 - specification, interface and review table (`doc/`)
-- reference model, generated cases and the self-checking bench: 12 runs pass in
-  about 15 s, coverage 99.7% of lines and 99.2% of branches
+- reference model, generated cases and the self-checking bench: 12 runs pass
+  in about 20 s, coverage 99.7% of lines and 99.2% of branches
 - four-state check of the control outputs after reset (`make xprop`)
-- constraints for `func` and `shift`, and the early sign-off run on the placed
-  database
-- flow through placement with its floorplan, pin, grid and scan checks
-- scan shift simulation through all nine chains (`make scan-sim`)
+- constraints for `func` and `shift`
+- flow to GDS with its floorplan, pin, grid and scan checks, and the scan shift
+  simulation through all nine chains on the final netlist (`make scan-sim`)
 
 Open:
-- mutants: 25 of 30 caught against a bar of 26 (the five left were traced and
-  change no output), listed in `signoff/pending`
-- global routing overflowed at the south SRAMs' read pins (runs/routing.rst);
-  the corrected floorplan is being routed
-- detailed routing, GDS, parasitics, power, IR drop, DRC and LVS
-- the full `signoff run` and RTL freeze
-- the two ECOs
+- the closure round for antenna, slew, capacitance and the one clock pin, and
+  a sign-off run on its database
+- mutants: 25 of 30 caught against a bar of 26, listed in `signoff/pending`
+- the clock structure of the specification (a trunk along the channel with
+  the SRAM clock pins on their banks' leaves); the flow's tree builder is used
+  as it stands
+- RTL freeze, a full `make signoff` from a clean checkout, the hand-off views
+  (LEF, Liberty), and both ECOs
 - the locked planned size (76,000 cells) is twice the requirements' figure
   (38,000), listed as `cells_planned` in `signoff/pending`
 
@@ -76,9 +89,11 @@ four-state check, the flow through placement with its checks, and
 `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(GDS), `report-place`, `report-units`, `scan-sim`, `picture STAGE=...`, and
-`make signoff`, which builds to GDS and runs the full sign-off and the
-project's own checks. Build results go to `build/`.
+(GDS), `closure` (the repair round on the routed database), `report-place`,
+`report-units`, `scan-sim`, `picture STAGE=...`, and `make signoff`, which
+builds to GDS and runs the full sign-off and the project's own checks. Build
+results go to `build/`. The whole flow to GDS takes about 1.5 hours on 8
+threads, and the sign-off run about 25 minutes.
 
 ## Layout of the repository
 
