@@ -18,20 +18,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 global_route -start_incremental
 
-# Every cell that the round adds, resizes or moves loses the wires of its
-# nets, so the router connects them again, so place and master are noted here.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
 # Slew and capacitance on the routed nets, with a margin because sign-off
 # extracts with its own rules, which read some nets heavier than the flow's.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # A register left on a clock net that also feeds the tree's next level sees
 # the slew of that long net, so each such register gets a buffer of its own.
+set block [ord::get_db_block]
 set clock_buffers 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
@@ -77,33 +70,26 @@ foreach net [$block getNets] {
 source $::env(HOOKS)/padding.tcl
 detailed_placement
 check_placement -verbose
-set stale [dict create]
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if { [dict exists $before $id] && [dict get $before $id] eq $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set stale [$net getId] $net
-    }
-  }
-}
-foreach net [dict values $stale] {
-  if { [$net getWire] ne "NULL" } {
+global_route -end_incremental
+
+# Kept wires of nets whose cells the round changed came back from the router
+# as non-orthogonal segments (DRT-1010), so every signal wire is removed and
+# the whole design is routed again from the global routes.
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::report "closure: wires removed from [dict size $stale] nets"
-global_route -end_incremental
 
 # routed again with the flow's settings, then antennas
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
-repair_antennas
-detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
+set round 0
+while { [check_antennas] > 0 && $round < 3 } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
+  incr round
+}
 check_antennas -report_file $::env(REPORTS_DIR)/closure_antennas.log
 
 filler_placement $::env(FILL_CELLS)

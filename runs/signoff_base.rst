@@ -68,3 +68,31 @@ A scripted closure round on the routed database (``make closure``,
 gives each register left on such a tree net a buffer of its own, removes the
 wires of every net whose cells were added, resized or moved, routes again,
 repairs antennas and writes the database for the final report and GDS.
+
+Closure attempts
+----------------
+
+The first closure runs on route-4's database failed in detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what went wrong
+     - change
+   * - 1
+     - the clock-sink query also took SRAM clock pins and clock gates, and
+       kept wires on changed nets gave ``DRT-1010 Unsupported
+       non-orthogonal wire`` (76 messages)
+     - only flip-flops count as registers, and wires of moved cells' nets are
+       removed
+   * - 2
+     - dummy loads that balance a leaf count as tree loads, so 16 registers
+       on ordinary leaves got buffers
+     - a tree load must drive a net of its own
+   * - 3 and 4
+     - one buffer, on ``ring/active[214]`` only, and 13 repair buffers, but
+       ``DRT-1010`` again on nets such as ``tlm_data[23]`` and SRAM pin nets
+       after removing the wires of 88 and then 125 changed nets
+     - every signal wire is removed after the incremental global route, and
+       the design is routed again in full
