@@ -78,15 +78,18 @@ final: route
 # tree nets and antennas, then the final report and GDS of that database
 CLOSURE_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/closure
 CLOSURE_INPUTS = $(STAMPS)/final flow/eco_closure.tcl flow/padding.tcl
+# repair margin in percent of the slew and capacitance limits
+CLOSURE_MARGIN ?= 25
 
 closure: final
-	@hash=$$( (echo "$(NUM_SLOPES) $(RTL_FILES)"; cat $(CLOSURE_INPUTS)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (echo "$(NUM_SLOPES) $(RTL_FILES) $(CLOSURE_MARGIN)"; cat $(CLOSURE_INPUTS)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(CLOSURE_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/closure 2>/dev/null)" ]; then \
 	  echo "closure: inputs unchanged"; \
 	else \
 	  rm -f $(STAMPS)/closure; \
 	  start=$$(date +%s); \
-	  $(ORFS) FLOW_VARIANT=closure BASE_RESULTS=$(RESULTS) run RUN_SCRIPT=$(abspath flow/eco_closure.tcl) \
+	  $(ORFS) FLOW_VARIANT=closure BASE_RESULTS=$(RESULTS) CLOSURE_MARGIN=$(CLOSURE_MARGIN) \
+	    run RUN_SCRIPT=$(abspath flow/eco_closure.tcl) \
 	    RUN_LOG_NAME_STEM=closure; \
 	  $(ORFS) FLOW_VARIANT=closure do-6_report do-gds; \
 	  echo "closure: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \

@@ -17,14 +17,47 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 remove_fillers
 global_route -start_incremental
+set block [ord::get_db_block]
 
-# Slew and capacitance on the routed nets, with a margin because sign-off
-# extracts with its own rules, which read some nets heavier than the flow's.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Slew and capacitance on the routed nets, with a margin because the next
+# full route and sign-off's own extraction read some nets heavier.
+repair_design -slew_margin $::env(CLOSURE_MARGIN) -cap_margin $::env(CLOSURE_MARGIN) -verbose
+
+# The resizer leaves an SRAM output with a long net unbuffered, and the
+# macro's read pins allow only 27.6 fF, so a buffer is placed at each such pin.
+set scale [$block getDbUnitsPerMicron]
+set read_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set reach 0
+    foreach load [$net getITerms] {
+      if { [$load getInst] eq $inst } {
+        continue
+      }
+      lassign [[$load getInst] getLocation] load_x load_y
+      set reach [expr { max($reach, abs($load_x - $x) + abs($load_y - $y)) }]
+    }
+    if { $reach < 40 * $scale } {
+      continue
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [string map {[ \\[ ] \\]} [string map {\\ ""} [$net getName]]]] \
+      -location [list [expr { double($x) / $scale }] [expr { double($y) / $scale }]] \
+      -buffer_name closure_read_buffer_$read_buffers -net_name closure_read_net_$read_buffers
+    incr read_buffers
+  }
+}
+utl::report "closure: $read_buffers SRAM outputs buffered"
 
 # A register left on a clock net that also feeds the tree's next level sees
 # the slew of that long net, so each such register gets a buffer of its own.
-set block [ord::get_db_block]
 set clock_buffers 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
@@ -96,10 +129,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# figures after the round, then the database for the final report and GDS
+# The database is written before the extraction, which drops the router's
+# minimum-area patches.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# figures after the round
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ixia_sfp/results/sky130hd/ixia_sfp/base/1_2_yosys.v"
-odb = "build/ixia_sfp/results/sky130hd/ixia_sfp/base/6_final.odb"
-gds = "build/ixia_sfp/results/sky130hd/ixia_sfp/base/6_final.gds"
+odb = "build/ixia_sfp/results/sky130hd/ixia_sfp/closure/6_final.odb"
+gds = "build/ixia_sfp/results/sky130hd/ixia_sfp/closure/6_final.gds"
 
 [[mode]]
 name = "func"
