@@ -96,3 +96,40 @@ The first closure runs on route-4's database failed in detailed routing.
        after removing the wires of 88 and then 125 changed nets
      - every signal wire is removed after the incremental global route, and
        the design is routed again in full
+
+Sign-off on the first closure database
+--------------------------------------
+
+With every wire routed again (attempt 5, commit 3d32f1c), the round ended
+with no router violation and no antenna violation, and a second whole
+sign-off run read its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-4
+     - closure, attempt 5
+   * - antenna
+     - 1 net
+     - pass
+   * - clock pin slew at tt
+     - 362 ps on 1 pin
+     - pass
+   * - slew at ss
+     - 262 pins
+     - 8 pins (SRAM ``wmask0``, worst 1.639 ns against 1.5)
+   * - capacitance at ss
+     - 9 pins
+     - 2 pins (SRAM ``dout1``, 65.7 and 28.9 fF against 27.6)
+   * - routing
+     - pass
+     - 709 met3 minimum-area and 1 metal-spacing misses
+   * - slack, DRC, LVS, gate-level simulation, equivalence
+     - pass
+     - pass (DRC was still running when this was written)
+
+The minimum-area misses came from the round itself: it wrote its database
+after an extraction, which drops the router's patches. The round now writes
+first, repairs with a 25% margin in place of 10%, and buffers each SRAM
+output whose loads lie 40 um or more from the pin (commit 52d69cf).
