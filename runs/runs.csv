@@ -6,5 +6,5 @@ route-1,2026-12-25,2b03131,global route (stopped),+0.139,0,+0.151,2 after repair
 route-2,2026-12-25,687c061 with met2 at 0.2 (not kept),global route (stopped),,,,64,,,routing.rst
 route-3,2026-12-25,c717dc1,detailed route (stopped),+0.267 (clk paths),0,+0.146,0,,,routing.rst and netlist_checks.rst
 route-4,2026-12-25,8d9ef2d,GDS,+0.701,0,+0.097,0,0,700737,signoff_base.rst
-closure-1,2026-12-25,3d32f1c,closure round and GDS,pass (45 of 45),0,pass,0,0 router / DRC not clean,701010,signoff_base.rst
-closure-2,2026-12-25,52d69cf,closure round and GDS,pass (45 of 45),0,pass,0,see signoff.csv,,signoff_base.rst
+closure-1,2026-12-25,3d32f1c,closure round and GDS,pass (45 of 45),0,pass,0,709 router / DRC,701010,signoff_base.rst
+closure-2,2026-12-25,52d69cf,sign-off OPEN,+0.741,0,+0.072,0,0,702137,signoff_base.rst

@@ -133,3 +133,45 @@ The minimum-area misses came from the round itself: it wrote its database
 after an extraction, which drops the router's patches. The round now writes
 first, repairs with a 25% margin in place of 10%, and buffers each SRAM
 output whose loads lie 40 um or more from the pin (commit 52d69cf).
+
+Sign-off on the second closure database
+---------------------------------------
+
+The round of commit 52d69cf buffered 71 SRAM outputs, added 42 repair buffers
+and one clock buffer, routed the design again (no router violation, no
+antenna left after three diode rounds) and took 46 minutes. The third whole
+sign-off run read its database:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ixia_sfp (not signed off): 27 passed; open: mutants, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-4
+     - closure, commit 52d69cf
+   * - setup slack, func, ss
+     - +0.701 ns
+     - +0.741 ns
+   * - hold slack
+     - +0.097 ns
+     - +0.072 ns
+   * - worst register clock pin slew, tt
+     - 362 ps
+     - 114 ps
+   * - slew misses at ss
+     - 262 pins
+     - 12 pins (worst lane[7] SRAM ``addr0[0]``, 2.549 ns)
+   * - capacitance misses at ss
+     - 9 pins
+     - 2 pins (repair buffers at 104.6 and 82.7 fF against 81.5)
+   * - antenna, routing, DRC, LVS
+     - 1 net, pass, pass, pass
+     - pass
+
+The slew misses that remain sit behind buffers that the repair placed before
+the full reroute and the antenna diodes, which loaded their nets further.
+They are the next work, together with the mutants.

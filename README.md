@@ -10,11 +10,12 @@ on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells and full
-scan. It is **not signed off**. The routed design passes setup and hold in
-both modes at every corner, equivalence, the RTL comparison, gate-level
-simulation, crossings, antenna, power and IR drop; electrical (12 slew and 2
-capacitance misses) and mutants (25 of 30) are open. runs/signoff_base.rst
-gives the runs, and the Targets table the figures.
+scan. It is **not signed off**: the last sign-off run, on the closure
+database of commit 52d69cf, ends `SIGNOFF OPEN` with 27 checks passed and two
+open, electrical (12 slew and 2 capacitance misses) and mutants (25 of 30).
+Setup and hold in both modes at every corner, equivalence, the RTL
+comparison, gate-level simulation, crossings, routing, antenna, DRC, LVS,
+power and IR drop pass. runs/signoff_base.rst gives the runs.
 
 ![routed design](runs/6_final.png)
 
@@ -25,26 +26,24 @@ edge and outputs on the east edge.
 
 ## Targets
 
-Figures are from the sign-off run on route-4 (commit 8d9ef2d) and, where
-marked, from the run on the closure database (commit 52d69cf, runs/signoff.csv).
+Figures are from the sign-off run on the closure database (commit 52d69cf,
+runs/signoff.csv).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.701 ns (route-4) | met |
-| setup, shift, ss | 50 ns (20 MHz) | +6.530 ns (route-4) | met |
-| hold, every mode and corner | 0 | +0.097 ns, func at ff (route-4) | met |
-| slack after the closure round | as above | 45 of 45 items pass (closure) | met |
-| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival, port skew 0.36 ns | met |
+| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.741 ns | met |
+| setup, shift, ss | 50 ns (20 MHz) | +6.525 ns | met |
+| hold, every mode and corner | 0 | +0.072 ns | met |
+| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival, port skew 0.35 ns | met |
+| clock pins | 150 ps slew at tt | 114 ps worst, skew 0.83 ns, latency 4.41 ns | met |
 | throughput | frame end within 300 cycles | 293 stall cycles per frame (bench) | met |
-| outline | about 3:2, 48% | core 2,719 x 1,792 um (1.52), 47.7% at the floorplan, 50.6% final | met |
+| outline | about 3:2, 48% | core 2,719 x 1,792 um (1.52), 47.7% at the floorplan, 50.7% final | met |
 | pins | inputs and ring west, outputs east | `check-floorplan` | met |
 | layers | signals on met1 to met4 | no signal wire on met5 | met |
-| static IR drop | 3% per rail, 3 mW per SRAM | 0.033% (fed over every met5 pin, route-4) | met |
-| power | | 97.7 mW on the sustained workload (estimate) | |
-| DRC, LVS | clean | 0 and pass on route-4 | met on route-4 |
-| antenna | clean | pass (closure) | met |
-| clock pin slew | 150 ps at tt | pass after the closure round (362 ps on one pin before) | met |
-| slew, capacitance | Liberty and SDC limits | 12 slew and 2 capacitance misses at ss (closure), from 262 and 9 | open |
+| static IR drop | 3% per rail, 3 mW per SRAM | 0.033% (fed over every met5 pin) | met |
+| power | | 97.9 mW on the sustained workload (estimate) | |
+| routing, DRC, LVS, antenna | clean | 0 router and 0 DRC violations, LVS and antenna pass | met |
+| slew, capacitance | Liberty and SDC limits | 12 slew and 2 capacitance misses at ss | open |
 | mutants | 26 of 30 | 25 of 30, five traced as unobservable | open |
 | cells | about 38,000 (locked limit 76,000) | 80,145 synthesized, 40,859 area-mapped | see runs/sizing.rst |
 
