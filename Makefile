@@ -29,7 +29,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(wildcard $(dir $(SDC))*.tcl) flow/config.mk
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/netlist.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/padding.tcl flow/detail_place.tcl
-CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl
+CTS_INPUTS = $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl
 ROUTE_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/post_global_route.tcl
 FINAL_INPUTS = $(STAMPS)/route
 
@@ -80,16 +80,18 @@ CLOSURE_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/closure
 CLOSURE_INPUTS = $(STAMPS)/final flow/eco_closure.tcl flow/padding.tcl
 # repair margin in percent of the slew and capacitance limits
 CLOSURE_MARGIN ?= 25
+# SRAM input pins farther than this from their driver, in um, get a buffer
+CLOSURE_PIN_REACH ?= 150
 
 closure: final
-	@hash=$$( (echo "$(NUM_SLOPES) $(RTL_FILES) $(CLOSURE_MARGIN)"; cat $(CLOSURE_INPUTS)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (echo "$(NUM_SLOPES) $(RTL_FILES) $(CLOSURE_MARGIN) $(CLOSURE_PIN_REACH)"; cat $(CLOSURE_INPUTS)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(CLOSURE_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/closure 2>/dev/null)" ]; then \
 	  echo "closure: inputs unchanged"; \
 	else \
 	  rm -f $(STAMPS)/closure; \
 	  start=$$(date +%s); \
 	  $(ORFS) FLOW_VARIANT=closure BASE_RESULTS=$(RESULTS) CLOSURE_MARGIN=$(CLOSURE_MARGIN) \
-	    run RUN_SCRIPT=$(abspath flow/eco_closure.tcl) \
+	    CLOSURE_PIN_REACH=$(CLOSURE_PIN_REACH) run RUN_SCRIPT=$(abspath flow/eco_closure.tcl) \
 	    RUN_LOG_NAME_STEM=closure; \
 	  $(ORFS) FLOW_VARIANT=closure do-6_report do-gds; \
 	  echo "closure: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
@@ -132,10 +134,10 @@ bench:
 xprop:
 	sh tests/xprop/run.sh
 
-# scan shift through every chain of the final netlist, or of NETLIST= or ODB=
+# scan shift through every chain of the closed database, or of NETLIST= or ODB=
 .PHONY: scan-sim
 scan-sim:
-	python3 tests/scan/scan_sim.py --results $(RESULTS) $(if $(NETLIST),--netlist $(abspath $(NETLIST))) \
+	python3 tests/scan/scan_sim.py --results $(CLOSURE_RESULTS) $(if $(NETLIST),--netlist $(abspath $(NETLIST))) \
 	  $(if $(ODB),--odb $(abspath $(ODB)))
 
 # constraints and taps of the placed design, in every mode and corner
@@ -157,8 +159,33 @@ picture:
 	openroad -python -exit flow/layout_dump.py $(RESULTS)/$(STAGE).odb $(WORK_HOME)/picture/$(STAGE).json
 	$(PYTHON_EXE) flow/layout_picture.py $(WORK_HOME)/picture/$(STAGE).json runs/$(STAGE).png 900 600
 
-# worst setup slack of each unit and compare tree stage, e.g. make report-units UNITS_STAGE=3_place
+# worst setup slack of each unit and compare tree stage, e.g. make report-units UNITS_STAGE=3_place;
+# UNITS_STAGE=6_final UNITS_VARIANT=closure reads the closed database
 UNITS_STAGE ?= 3_place
+UNITS_VARIANT ?= base
 report-units:
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_units.tcl) RUN_LOG_NAME_STEM=report_units_$(UNITS_STAGE) \
-	  UNITS_STAGE=$(UNITS_STAGE)
+	$(ORFS) FLOW_VARIANT=$(UNITS_VARIANT) run RUN_SCRIPT=$(abspath flow/report_units.tcl) \
+	  RUN_LOG_NAME_STEM=report_units_$(UNITS_STAGE) UNITS_STAGE=$(UNITS_STAGE)
+
+# hand-off views of the closed block: GDS, LEF, Liberty at each sign-off
+# corner (a session each), netlist, SPEF and the constraints of both modes
+HANDOFF := $(WORK_HOME)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: handoff
+handoff: closure
+	@mkdir -p $(HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(ORFS) FLOW_VARIANT=closure run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	cp $(CLOSURE_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(CLOSURE_RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(CLOSURE_RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/environment.tcl constraints/interfaces.tcl \
+	  constraints/crossings.tcl $(HANDOFF)/
+	for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib); do \
+	  test -s $(HANDOFF)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF)

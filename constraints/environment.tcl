@@ -2,9 +2,12 @@
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# port drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 -pin X [get_ports {clk ring_clk}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+# port drivers and loads; the hand-off views are written without the
+# drivers, which the chip's own cells replace
+if {![info exists ::ixia_no_port_drivers]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 -pin X [get_ports {clk ring_clk}]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+}
 set_load 0.020 [all_outputs]
 
 # on-chip variation

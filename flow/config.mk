@@ -72,7 +72,10 @@ export PRE_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(HOOKS)/padding.tcl
+export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
+# CLOCK_TRUNK = 1 lays the trunk of the plan along the channel; it is off,
+# since its taps' trees came out unbalanced (runs/clock.rst)
+export CLOCK_TRUNK ?= 0
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05

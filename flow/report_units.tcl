@@ -5,6 +5,12 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { [string match "3_*" $::env(UNITS_STAGE)] } {
   estimate_parasitics -placement
+} elseif { [string match "6_*" $::env(UNITS_STAGE)] } {
+  # a routed database, read with the parasitics that its final report extracted
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
