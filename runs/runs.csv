@@ -8,3 +8,6 @@ route-3,2026-12-25,c717dc1,detailed route (stopped),+0.267 (clk paths),0,+0.146,
 route-4,2026-12-25,8d9ef2d,GDS,+0.701,0,+0.097,0,0,700737,signoff_base.rst
 closure-1,2026-12-25,3d32f1c,closure round and GDS,pass (45 of 45),0,pass,0,709 router / DRC,701010,signoff_base.rst
 closure-2,2026-12-25,52d69cf,sign-off OPEN,+0.741,0,+0.072,0,0,702137,signoff_base.rst
+cts-1,2026-12-25,8d9ef2d,clock tree (route-4's tree),+0.463,0,+0.150,,,,clock.rst
+cts-2,2026-12-25,ce430e2,clock tree (SRAM clock pins on bank leaves),+0.708,0,+0.117,,,,clock.rst
+cts-3,2026-12-25,ce430e2 with CLOCK_TRUNK=1,clock tree (trunk; not kept),+0.022,0,+0.110,,,,clock.rst
