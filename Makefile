@@ -149,7 +149,7 @@ early: place
 test: bench xprop ci-flow early
 
 signoff: closure xprop check-floorplan scan-sim
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee build/signoff.log
 	@tail -n 1 build/signoff.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
 
 # layout picture of a stage's database for runs/, e.g. make picture STAGE=3_place

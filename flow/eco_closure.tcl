@@ -23,6 +23,52 @@ set block [ord::get_db_block]
 # full route and sign-off's own extraction read some nets heavier.
 repair_design -slew_margin $::env(CLOSURE_MARGIN) -cap_margin $::env(CLOSURE_MARGIN) -verbose
 
+# An SRAM's write pins (port 0) face the die edge, so the bank's registers
+# by the read edge reach them around the macro, up to 600 um away. Each far
+# pin, or each group of pins on one net, gets a buffer beside it, so that the
+# long wire ends on a buffer input and the pin sees a short one.
+set scale [$block getDbUnitsPerMicron]
+set write_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set groups [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [string match "sky130_fd_sc_hd__conb*" [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if { abs($driver_x - $x) + abs($driver_y - $y) < $::env(CLOSURE_PIN_REACH) * $scale } {
+      continue
+    }
+    dict lappend groups [$net getName] $iterm
+  }
+  dict for {net_name iterms} $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lappend pins [get_pins "[string map {[ \\[ ] \\]} [string map {\\ ""} [$inst getName]]]/[[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $iterms]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pins \
+      -location [list [expr { $sum_x / $count / $scale }] [expr { $sum_y / $count / $scale }]] \
+      -buffer_name closure_write_buffer_$write_buffers -net_name closure_write_net_$write_buffers
+    incr write_buffers
+  }
+}
+utl::report "closure: $write_buffers groups of SRAM input pins buffered"
+
 # The resizer leaves an SRAM output with a long net unbuffered, and the
 # macro's read pins allow only 27.6 fF, so a buffer is placed at each such pin.
 set scale [$block getDbUnitsPerMicron]
@@ -99,6 +145,12 @@ foreach net [$block getNets] {
     incr clock_buffers
   }
 }
+
+# The nets that this round made have no extracted parasitics, and the
+# resizer saw them without wire (EST-0027): a second pass reads every net
+# from placement.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(CLOSURE_MARGIN) -cap_margin $::env(CLOSURE_MARGIN) -verbose
 
 source $::env(HOOKS)/padding.tcl
 detailed_placement
