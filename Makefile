@@ -168,7 +168,8 @@ report-units:
 	  RUN_LOG_NAME_STEM=report_units_$(UNITS_STAGE) UNITS_STAGE=$(UNITS_STAGE)
 
 # hand-off views of the closed block: GDS, LEF, Liberty at each sign-off
-# corner (a session each), netlist, SPEF and the constraints of both modes
+# corner (a session each), netlist, SPEF and the resolved constraints of both
+# modes
 HANDOFF := $(WORK_HOME)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 .PHONY: handoff
@@ -178,13 +179,15 @@ handoff: closure
 	  $(ORFS) FLOW_VARIANT=closure run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) & \
 	done; \
+	for mode in func shift; do \
+	  $(ORFS) FLOW_VARIANT=closure run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$mode \
+	    HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) & \
+	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 	cp $(CLOSURE_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(CLOSURE_RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
 	cp $(CLOSURE_RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/environment.tcl constraints/interfaces.tcl \
-	  constraints/crossings.tcl $(HANDOFF)/
-	for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
+	for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib); do \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; \
 	done

@@ -430,8 +430,32 @@ The width is set by the north row and the height by the rule. The SRAMs
 stand 60 um apart, because narrower channels between them crowd the side
 pins, and 40 um from the core's west and east edges. Each row keeps a strip
 of about 48 um to the north or south core edge for the port 0 pins, with
-both supply straps of the chip grid in it. The outline is fixed at RTL
-freeze from the measured cell area.
+both supply straps of the chip grid in it.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as of commit 2b03131, whose RTL every run since place-2 has
+used. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, written in its commit. The outline below is fixed
+with it, from the cell and macro area that the floorplan script measures on
+the frozen RTL (every flop counted as its scan twin): 619,831 um2 of cells and
+1,716,413 um2 of macros.
+
+================================  ==================================================
+quantity                          value
+================================  ==================================================
+core                              2,719.06 x 1,792.48 um = 4.874 mm2
+core origin in the die            (10.12, 10.88) um
+die                               2,739.30 x 1,814.24 um = 4.970 mm2
+aspect ratio                      1.52:1
+utilization at the floorplan      (0.620 + 1.716) / 4.874 = 47.9%
+================================  ==================================================
+
+The core's width is the north row's, and its height is rounded up to whole
+rows of 2.72 um. The die adds 10 um on each side, rounded up to whole sites
+on the west and east (22 sites, 10.12 um) and to whole rows on the north and
+south (4 rows, 10.88 um).
 
 The north row holds, from west to east, the FIFO and banks 0 to 3, mirrored
 (``MX``) so that their read edges (port 1) face south. The south row holds
@@ -493,18 +517,38 @@ activity of the sustained workload and is to be measured, as is the drop.
 Clock trees
 -----------
 
-Both trees are built by the flow's tree builder from the pins on the west
-edge, with no trunk or H-tree of the project's own. The builder puts the
-SRAM clock pins on a tree of their own and balances its latency against the
-register tree with delay buffers at the root. After global routing the
-register latency at ss runs from 4.2 ns, and the SRAM clock pins lie between
-5.2 and 5.7 ns, so the SRAMs see their clock late against the early
-registers. Every path between the SRAMs and the bank registers meets setup
-and hold with this tree. The ``ring_clk`` tree serves the south-west corner.
+The ``clk`` tree is built in three steps (``flow/pre_cts.tcl``,
+``flow/clock_tree.tcl``, ``flow/post_cts.tcl``):
 
-The clock structure that the data flow calls for, a trunk along the central
-channel with the SRAM clock pins on the leaves of their bank's registers, is
-not built yet.
+1. Before the tree, the 18 SRAM clock pins (``clk0`` and ``clk1`` of each
+   macro) are taken off the clock net, so that the tree builder makes no
+   separate macro tree for them.
+2. The flow's tree builder builds the tree from the ``clk`` pin in the middle
+   of the west edge. Its root branch runs along the channel's centre line to
+   the roots of the register and clock gate branches near the middle of the
+   channel, and the register branch is an H-tree from there. In cts-2 the
+   registers behind the eight window clock gates arrived at 4.67 to 5.20 ns,
+   inside the 4.65 to 5.27 ns of all core registers.
+3. After the tree, each SRAM clock pin is hung on a buffer of its own, of the
+   same cell as the leaf buffer nearest to the pin among those that clock the
+   bank's (or the FIFO's) registers, and driven from that leaf's input net. The
+   pin is then one stage below the same branch as its bank's registers.
+
+At the tree stage (runs/clock.rst, cts-2) every SRAM clock pin arrives within
+0.14 ns of its bank's registers, where the tree builder alone put them up to
+0.35 ns after the latest of them; the setup slack rose from +0.463 to +0.708
+ns.
+
+The plan's trunk along the central channel, with a tap at each SRAM column,
+is scripted (``CLOCK_TRUNK=1``) but not used. The tree builder then builds
+below each tap and each clock gate on its own and balances none of them
+against the others: register latency spread from 3.64 to 4.86 ns, and the
+gate unit at the east end clocked 1.26 ns before the mean arrival that the
+port budgets follow (cts-3). A trunk needs delay at its early taps and gated
+branches that the flow does not add, and it stays open.
+
+The ``ring_clk`` tree is built by the tree builder from its pin at the south
+end of the west edge and serves the ring in the south-west corner.
 
 ECO provisions
 --------------
