@@ -25,8 +25,13 @@ repair_design -slew_margin $::env(CLOSURE_MARGIN) -cap_margin $::env(CLOSURE_MAR
 
 # An SRAM's write pins (port 0) face the die edge, so the bank's registers
 # by the read edge reach them around the macro, up to 600 um away. Each far
-# pin, or each group of pins on one net, gets a buffer beside it, so that the
-# long wire ends on a buffer input and the pin sees a short one.
+# pin, or each group of pins on one net, gets a buffer of its own. For a pin
+# on the edge that faces the die edge, the buffer stands at the corner where
+# the route turns from the side channel into the strip along that edge, on
+# the driver's side: the run along the strip then hangs on the buffer's
+# output, whose diffusion protects it from the antenna rule, where a buffer
+# at the pin left 420 um of met1 on a gate. A pin on a side edge gets its
+# buffer beside it.
 set scale [$block getDbUnitsPerMicron]
 set write_buffers 0
 foreach inst [$block getInsts] {
@@ -61,8 +66,27 @@ foreach inst [$block getInsts] {
       set sum_y [expr { $sum_y + $y }]
     }
     set count [llength $iterms]
+    set x [expr { $sum_x / $count }]
+    set y [expr { $sum_y / $count }]
+    set box [$inst getBBox]
+    set step [expr { 10 * $scale }]
+    set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if { (abs($y - [$box yMin]) < $step && $driver_y > [$box yMin]) \
+      || (abs($y - [$box yMax]) < $step && $driver_y < [$box yMax]) } {
+      if { $driver_x < ([$box xMin] + [$box xMax]) / 2 } {
+        set x [expr { [$box xMin] - $step }]
+      } else {
+        set x [expr { [$box xMax] + $step }]
+      }
+      if { abs($y - [$box yMin]) < abs($y - [$box yMax]) } {
+        set y [expr { [$box yMin] - $step }]
+      } else {
+        set y [expr { [$box yMax] + $step }]
+      }
+    }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pins \
-      -location [list [expr { $sum_x / $count / $scale }] [expr { $sum_y / $count / $scale }]] \
+      -location [list [expr { $x / $scale }] [expr { $y / $scale }]] \
       -buffer_name closure_write_buffer_$write_buffers -net_name closure_write_net_$write_buffers
     incr write_buffers
   }
