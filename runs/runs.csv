@@ -11,3 +11,5 @@ closure-2,2026-12-25,52d69cf,sign-off OPEN,+0.741,0,+0.072,0,0,702137,signoff_ba
 cts-1,2026-12-25,8d9ef2d,clock tree (route-4's tree),+0.463,0,+0.150,,,,clock.rst
 cts-2,2026-12-25,ce430e2,clock tree (SRAM clock pins on bank leaves),+0.708,0,+0.117,,,,clock.rst
 cts-3,2026-12-25,ce430e2 with CLOCK_TRUNK=1,clock tree (trunk; not kept),+0.022,0,+0.110,,,,clock.rst
+closure-3,2026-12-25,664362d,closure round on route-4 (not kept),+0.519 (flow),0,+0.054 (flow),0,,,closure.rst
+closure-4,2026-12-25,a147b42,closure round on route-4,+0.643,0,+0.070,0,,,closure.rst
