@@ -152,11 +152,14 @@ signoff: closure xprop check-floorplan scan-sim
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee build/signoff.log
 	@tail -n 1 build/signoff.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
 
-# layout picture of a stage's database for runs/, e.g. make picture STAGE=3_place
+# layout picture of a stage's database for runs/, e.g. make picture STAGE=3_place;
+# PICTURE_VARIANT=closure draws the closed database
 STAGE ?= 6_final
+PICTURE_VARIANT ?= base
 picture:
 	@mkdir -p $(WORK_HOME)/picture
-	openroad -python -exit flow/layout_dump.py $(RESULTS)/$(STAGE).odb $(WORK_HOME)/picture/$(STAGE).json
+	openroad -python -exit flow/layout_dump.py $(WORK_HOME)/results/sky130hd/$(DESIGN)/$(PICTURE_VARIANT)/$(STAGE).odb \
+	  $(WORK_HOME)/picture/$(STAGE).json
 	$(PYTHON_EXE) flow/layout_picture.py $(WORK_HOME)/picture/$(STAGE).json runs/$(STAGE).png 900 600
 
 # worst setup slack of each unit and compare tree stage, e.g. make report-units UNITS_STAGE=3_place;
