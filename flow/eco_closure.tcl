@@ -4,6 +4,9 @@ read_db $::env(BASE_RESULTS)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# the platform's cells that the repair must not use, such as the probe cells
+# with pins on every metal layer (GRT-0029 on the net of a probe_p_8)
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # extracted parasitics of the routed design
