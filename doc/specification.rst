@@ -535,9 +535,9 @@ The ``clk`` tree is built in three steps (``flow/pre_cts.tcl``,
    pin is then one stage below the same branch as its bank's registers.
 
 At the tree stage (runs/clock.rst, cts-2) every SRAM clock pin arrives within
-0.14 ns of its bank's registers, where the tree builder alone put them up to
-0.35 ns after the latest of them; the setup slack rose from +0.463 to +0.708
-ns.
+0.05 ns of its bank's range of register latencies, where the tree builder
+alone put them from 0.50 ns before to 0.26 ns after it; the setup slack rose
+from +0.463 to +0.708 ns.
 
 The plan's trunk along the central channel, with a tap at each SRAM column,
 is scripted (``CLOCK_TRUNK=1``) but not used. The tree builder then builds
@@ -564,7 +564,8 @@ already carries its index through the tree. The base revision keeps at least 2
 ns of setup slack at ss on each tree stage for the wider compare. A stage holds
 one 21-bit compare and select, about 3.5 ns at ss, and the wire of one hop.
 After placement the three stages have 4.9, 5.5 and 4.5 ns of slack with ideal
-clocks (runs/placement.rst). Their routed slack is still open.
+clocks (runs/placement.rst). On the closed database of clean-1 they have 3.16,
+4.60 and 5.23 ns at ss (level 1, level 2 and root; runs/signoff_clean.rst).
 
 ECO 2 adds a sticky saturation flag, set by the ``sat_event`` of any bank and
 read in status bit ``P+109``, which reads 0 in the base revision. The flag is

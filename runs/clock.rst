@@ -54,10 +54,12 @@ Register latency covers the core clock's registers, not the clock gates and
 not the ring's ``ring_clk`` registers.
 
 In cts-1 the tree builder put the SRAMs on the macro side of its tree, and
-their clock pins arrived up to 0.35 ns after the latest register of their
-own bank (lane 4: clk1 at 5.72 ns, the bank's registers at 5.32 to 5.58
-ns). In cts-2 every SRAM clock pin lies inside or within 0.14 ns of its
-bank's range, and the setup slack rose by 0.245 ns.
+their clock pins arrived from 0.50 ns before the earliest to 0.26 ns after
+the latest register of their own bank (lane 3: clk1 at 4.84 ns against
+5.34 to 5.41 ns; lane 0: clk0 at 5.68 ns against 5.37 to 5.42 ns). In cts-2
+every SRAM clock pin lies inside or within 0.05 ns of its bank's range, and
+the setup slack rose by 0.245 ns. The tree of clean-1 (runs/signoff_clean.rst)
+read the same figures as cts-2 to the picosecond.
 
 In cts-3 the tree builder built each listed net on its own and balanced
 neither the taps against each other nor a clock gate's branch against the

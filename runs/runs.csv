@@ -13,3 +13,4 @@ cts-2,2026-12-25,ce430e2,clock tree (SRAM clock pins on bank leaves),+0.708,0,+0
 cts-3,2026-12-25,ce430e2 with CLOCK_TRUNK=1,clock tree (trunk; not kept),+0.022,0,+0.110,,,,clock.rst
 closure-3,2026-12-25,664362d,closure round on route-4 (not kept),+0.519 (flow),0,+0.054 (flow),0,,,closure.rst
 closure-4,2026-12-25,a147b42,closure round on route-4,+0.643,0,+0.070,0,,,closure.rst
+clean-1,2026-12-25,664362d then 447d5bd,make signoff from a clean checkout: sign-off FAIL on a stale pending row (electrical passed),+0.516,0,+0.101,0,0,701953,signoff_clean.rst

@@ -10,67 +10,87 @@ on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells and full
-scan. It is **not signed off**: the last sign-off run, on the closure
-database of commit 52d69cf, ends `SIGNOFF OPEN` with 27 checks passed and two
-open, electrical (12 slew and 2 capacitance misses) and mutants (25 of 30).
-Setup and hold in both modes at every corner, equivalence, the RTL
-comparison, gate-level simulation, crossings, routing, antenna, DRC, LVS,
-power and IR drop pass. runs/signoff_base.rst gives the runs.
+scan. It is **not signed off**: the last sign-off run, from a clean checkout
+through `make signoff` (clean-1 in runs/signoff_clean.rst, closure round of
+commit 447d5bd), passes 27 checks, electrical among them, and leaves mutants
+open at 25 of 30 against a bar of 26. Its one failed item was the stale
+pending row for electrical, removed since. Setup and hold in both modes at
+every corner, equivalence, the RTL comparison, gate-level simulation,
+crossings, routing, antenna, DRC, LVS, power and IR drop pass.
 
 ![routed design](runs/6_final.png)
 
-The picture shows the routed design of route-4: the FIFO and banks 0 to 3 in
+The picture shows the closed design of clean-1: the FIFO and banks 0 to 3 in
 the north row, banks 4 to 7 in the south row, the cells of the photon path in
 the central channel (clock buffers in yellow), inputs and the ring on the west
 edge and outputs on the east edge.
 
 ## Targets
 
-Figures are from the sign-off run on the closure database (commit 52d69cf,
-runs/signoff.csv).
+Figures are from the sign-off run of clean-1 (closure round of commit
+447d5bd, runs/signoff.csv and runs/signoff_clean.rst).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.741 ns | met |
-| setup, shift, ss | 50 ns (20 MHz) | +6.525 ns | met |
-| hold, every mode and corner | 0 | +0.072 ns | met |
-| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival, port skew 0.35 ns | met |
-| clock pins | 150 ps slew at tt | 114 ps worst, skew 0.83 ns, latency 4.41 ns | met |
+| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.516 ns | met |
+| setup, shift, ss | 50 ns (20 MHz) | +6.578 ns | met |
+| hold, every mode and corner | 0 | +0.101 ns | met |
+| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival, port skew 0.23 ns | met |
+| clock pins | 150 ps slew at tt | 114 ps worst, skew 0.64 ns, latency 4.23 ns | met |
+| SRAM clock pins | on their banks' branches | inside or within 0.05 ns of its bank's register latencies at the tree stage | met |
+| compare tree stages | 2 ns of setup slack at ss for ECO 1 | 3.16 / 4.60 / 5.23 ns | met |
 | throughput | frame end within 300 cycles | 293 stall cycles per frame (bench) | met |
-| outline | about 3:2, 48% | core 2,719 x 1,792 um (1.52), 47.7% at the floorplan, 50.7% final | met |
+| outline | about 3:2, 48% | core 2,719.06 x 1,792.48 um (1.52), 47.9% at the floorplan, 50.7% final | met |
 | pins | inputs and ring west, outputs east | `check-floorplan` | met |
 | layers | signals on met1 to met4 | no signal wire on met5 | met |
 | static IR drop | 3% per rail, 3 mW per SRAM | 0.033% (fed over every met5 pin) | met |
-| power | | 97.9 mW on the sustained workload (estimate) | |
+| power | | 96.9 mW on the sustained workload (estimate) | |
 | routing, DRC, LVS, antenna | clean | 0 router and 0 DRC violations, LVS and antenna pass | met |
-| slew, capacitance | Liberty and SDC limits | 12 slew and 2 capacitance misses at ss | open |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over, both modes, every corner | met |
+| coverage | 90% of lines and branches | 99.7% and 99.2% | met |
 | mutants | 26 of 30 | 25 of 30, five traced as unobservable | open |
 | cells | about 38,000 (locked limit 76,000) | 80,145 synthesized, 40,859 area-mapped | see runs/sizing.rst |
+| clock structure | trunk along the channel | tree builder's tree, SRAM pins hung on bank leaves | open |
 
 SRAM timing and power rest on its typical Liberty view, derated by 10% for
 timing, and are estimates.
+
+## RTL freeze
+
+The RTL is frozen as of commit 2b03131. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit. The outline fixed with it, from the measured cell area (619,831 um2
+with scan twins) and macro area (1,716,413 um2) at 48%:
+
+| | width | height | area |
+|---|---|---|---|
+| core | 2,719.06 um | 1,792.48 um | 4.874 mm2 |
+| die | 2,739.30 um | 1,814.24 um | 4.970 mm2 |
 
 ## Status
 
 Closed:
 - specification, interface and review table (`doc/`)
 - reference model, generated cases and the self-checking bench: 12 runs pass
-  in about 20 s, coverage 99.7% of lines and 99.2% of branches
+  in about 20 s, coverage 99.7% of lines and 99.2% of branches, in CI
 - four-state check of the control outputs after reset (`make xprop`)
 - constraints for `func` and `shift`
-- flow to GDS with its floorplan, pin, grid and scan checks, a scripted
-  closure round on the routed database (`make closure`), and the scan shift
-  simulation through all nine chains (`make scan-sim`)
+- flow to GDS with its floorplan, pin, grid and scan checks, the SRAM clock
+  pins hung on their banks' leaves, and a scripted closure round on the routed
+  database (`make closure`) that repairs slew and capacitance, buffers the far
+  SRAM write pins and clears antennas
+- `make signoff` from a clean checkout, with the scan shift simulation through
+  all nine chains of the closed database (runs/signoff_clean.rst)
+- hand-off views: `make handoff` writes GDS, LEF, Liberty at ss, tt and ff (a
+  session each), netlist, SPEF and the resolved SDC of both modes
+- RTL freeze with the outline
 
 Open:
-- electrical: 12 slew and 2 capacitance misses at ss, listed in
-  `signoff/pending`
 - mutants: 25 of 30 caught against a bar of 26, listed in `signoff/pending`
-- the clock structure of the specification (a trunk along the channel with
-  the SRAM clock pins on their banks' leaves); the flow's tree builder is used
-  as it stands
-- RTL freeze, a full `make signoff` from a clean checkout, the hand-off views
-  (LEF, Liberty), and both ECOs
+- the plan's clock trunk along the channel: scripted (`CLOCK_TRUNK=1`) and
+  measured, not used, since the tree builder balanced neither its taps nor
+  the gated branches (runs/clock.rst)
+- both ECOs
 - the locked planned size (76,000 cells) is twice the requirements' figure
   (38,000), listed as `cells_planned` in `signoff/pending`
 
@@ -89,11 +109,13 @@ four-state check, the flow through placement with its checks, and
 `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(GDS), `closure` (the repair round on the routed database), `report-place`,
-`report-units`, `scan-sim`, `picture STAGE=...`, and `make signoff`, which
-builds to GDS and runs the full sign-off and the project's own checks. Build
-results go to `build/`. The whole flow to GDS takes about 1.5 hours on 8
-threads, and the sign-off run about 25 minutes.
+(GDS), `closure` (the repair round on the routed database), `handoff`,
+`report-place`, `report-units`, `scan-sim`, `picture STAGE=...`, and `make
+signoff`, which builds to GDS and runs the full sign-off and the project's own
+checks. Build results go to `build/`; a stage runs again only when the content
+of its inputs changes. In clean-1 the stages to GDS took 69 minutes on 8
+threads, the closure round 40 minutes on 7, and the checks with sign-off
+about 23 minutes.
 
 ## Layout of the repository
 
