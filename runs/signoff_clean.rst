@@ -7,6 +7,48 @@ the scan shift simulation, and then ``signoff run signoff/ixia_sfp.toml -j 6
 --record``. It ran in a fresh clone of the repository with an empty
 ``build/``.
 
+clean-3
+-------
+
+A fresh clone at commit 447d5bd ran ``make signoff NUM_CORES=8`` in one
+invocation, from 19:16 to 21:20 (2 hours 4 minutes), beside clean-1's second
+invocation for its first hour. Before its sign-off step, the clone was
+brought to commit c63aecd, which changes only ``signoff/pending`` (the
+electrical row removed) and no stage input.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 972 s
+   SIGNOFF OPEN ixia_sfp (not signed off): 28 passed; open: mutants;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - synthesis
+     - 61
+   * - floorplan
+     - 62
+   * - placement
+     - 426
+   * - clock tree
+     - 167
+   * - routing
+     - 2,772
+   * - final report and GDS
+     - 242
+   * - closure round, with its report and GDS
+     - 2,195
+   * - four-state check, floorplan check, scan simulation, sign-off
+     - about 1,490
+
+Every figure of its report equals clean-1's but the RTL simulation time, so
+the figures, paths and congestion below hold for both. Afterwards ``make
+handoff`` in the same clone found every stage's inputs unchanged and wrote
+the nine hand-off views in 43 s.
+
 clean-1
 -------
 

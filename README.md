@@ -10,25 +10,24 @@ on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells and full
-scan. It is **not signed off**: the last sign-off run, from a clean checkout
-through `make signoff` (clean-1 in runs/signoff_clean.rst, closure round of
-commit 447d5bd), passes 27 checks, electrical among them, and leaves mutants
-open at 25 of 30 against a bar of 26. Its one failed item was the stale
-pending row for electrical, removed since. Setup and hold in both modes at
-every corner, equivalence, the RTL comparison, gate-level simulation,
-crossings, routing, antenna, DRC, LVS, power and IR drop pass.
+scan. It is **not signed off**: the last sign-off run, `make signoff` in one
+invocation from a clean checkout (clean-3 in runs/signoff_clean.rst, commit
+447d5bd), ends `SIGNOFF OPEN` with 28 checks passed and one open, mutants (25
+of 30 against a bar of 26). Setup and hold in both modes at every corner,
+slew and capacitance, equivalence, the RTL comparison, gate-level
+simulation, crossings, routing, antenna, DRC, LVS, power and IR drop pass.
 
 ![routed design](runs/6_final.png)
 
-The picture shows the closed design of clean-1: the FIFO and banks 0 to 3 in
-the north row, banks 4 to 7 in the south row, the cells of the photon path in
-the central channel (clock buffers in yellow), inputs and the ring on the west
-edge and outputs on the east edge.
+The picture shows the closed design of clean-1 and clean-3: the FIFO and banks
+0 to 3 in the north row, banks 4 to 7 in the south row, the cells of the
+photon path in the central channel (clock buffers in yellow), inputs and the
+ring on the west edge and outputs on the east edge.
 
 ## Targets
 
-Figures are from the sign-off run of clean-1 (closure round of commit
-447d5bd, runs/signoff.csv and runs/signoff_clean.rst).
+Figures are from the sign-off run of clean-3 (commit 447d5bd,
+runs/signoff.csv and runs/signoff_clean.rst); clean-1 gave the same.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -113,9 +112,9 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 `report-place`, `report-units`, `scan-sim`, `picture STAGE=...`, and `make
 signoff`, which builds to GDS and runs the full sign-off and the project's own
 checks. Build results go to `build/`; a stage runs again only when the content
-of its inputs changes. In clean-1 the stages to GDS took 69 minutes on 8
-threads, the closure round 40 minutes on 7, and the checks with sign-off
-about 23 minutes.
+of its inputs changes. From a clean checkout `make signoff NUM_CORES=8` took 2
+hours 4 minutes (clean-3): 62 minutes to GDS, 37 for the closure round and 25
+for the checks and sign-off.
 
 ## Layout of the repository
 
