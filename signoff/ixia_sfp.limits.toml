@@ -68,3 +68,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_stall_cycles_per_frame"
 max = 300
+
+# outline, fixed at RTL freeze: die 2,739.30 x 1,814.24 um at 48% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 4970000
