@@ -1,0 +1,230 @@
+Ixia-SFP ECO revision
+=====================
+
+The ECO revision adds the cross-slope tie-break (ECO 1) and the sticky
+saturation flag (ECO 2) of the specification's ECO provisions to the base
+revision after netlist freeze. Both are made on the base's closed, routed
+database (``closure/6_final.odb`` of ``make closure``) and delivered beside the
+base, whose RTL, scripts and database stay as they are. The functional side
+is an RTL patch and a bench patch for each change in ``eco/``, applied by
+``make eco-rtl`` to copies under ``build/eco/``. This document gives the
+physical side: the netlist patch of each change, its cells, where they are
+placed, how new flip-flops are clocked and scanned, and the timing of the
+compare tree.
+
+Rules of the round
+------------------
+
+============================================  ==============================
+rule                                          limit
+============================================  ==============================
+cells added or moved, both changes            300
+clock tree                                    frozen: no clock cell added,
+                                              moved or resized
+new flip-flops                                on an existing leaf net of their
+                                              domain, in an existing chain
+unchanged cells                               locked during legalization
+ports, pins, pin order, outline               unchanged
+============================================  ==============================
+
+No tool computes a functional patch. The patched RTL is synthesized with the
+flow's own script (hierarchical, as the base), and its netlist is the
+reference of the equivalence proofs. The netlist patch below is derived from
+the RTL patch by hand. Its new terms are mapped by Yosys as small modules
+whose inputs are bound to nets of the database, and a net of the database is
+reused wherever one already computes a term. A reused net is found by
+function, from random patterns on the register outputs (biased so that wide
+equalities occur), and proved equal to the term with a SAT check before it is
+used. Cells left without a load are swept.
+
+ECO 1, tie-break in the compare tree
+------------------------------------
+
+Function
+~~~~~~~~
+
+At each node ``n`` of the compare tree (inner nodes 2 to 7 and the root) the
+base chooses the right child when
+
+    ``right = valid_r and (not valid_l or S_r > S_l)``
+
+and the ECO revision compares ``S`` followed by the key
+``(NUM_SLOPES - 1) - |index - previous|``. Because a key only breaks a tie of
+``S``, the new choice is the base's choice with one term added:
+
+    ``right' = right or (valid_r and valid_l and S_r == S_l and nearer)``
+
+where ``nearer`` is 1 when the right child's key exceeds the left child's.
+``previous`` is the register ``frame/slope_index`` (4 bits), which already
+holds the index of the last frame that found a surface and is 0 after a core
+reset, so ECO 1 adds no flip-flop.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The base synthesis keeps one net for ``node_right[n]`` ahead of its buffer
+tree. That net (found by function, since repair renamed some of them) is the
+rectification point: a new gate takes its driver's output and all its loads
+move to the new gate.
+
+===========  ===================================  =============================
+node         nearer depends on                    terms
+===========  ===================================  =============================
+4 to 7       ``previous`` only (children 2m,      one or two gates each
+             2m + 1)
+2, 3         ``previous``, the children's         a small compare on 2 index
+             index registers (bits 0 and 1)       bits and ``previous``
+1 (root)     ``previous``, ``node_index`` of      a compare on 3 index bits
+             nodes 2 and 3
+===========  ===================================  =============================
+
+The 21-bit equality ``S_r == S_l`` is the largest term. The base's compare
+already computes equal terms of several bit ranges for every node. In the
+base synthesis they cover bits 8 to 20 of nodes 2 to 6 in three or four nets
+(bits 8 to 11, 12 to 15 and 16 to 20, for example), so each node needs new
+XNOR gates only for the bits that no existing net covers, mostly bits 0 to 7,
+and an AND tree.
+
+=====================================  ==================
+part                                   cells (estimate)
+=====================================  ==================
+equality, 7 nodes                      70 to 100
+nearer, 7 nodes                        25 to 35
+final AND-OR at 7 nodes                7
+buffers on ``previous`` (1.5 mm)       about 10
+total ECO 1                            110 to 150
+=====================================  ==================
+
+Placement
+~~~~~~~~~
+
+``frame/slope_index`` sits in the west of the channel (x about 210 to 257 um,
+y 525 um) and the compare tree in the east of it (x 1,620 to 1,800 um, y 750
+to 1,020 um). The new gates are placed at the centroid of the pins they
+connect, which puts them among the tree's registers, and ``previous`` gets
+repeaters from repair along its route.
+
+Timing
+~~~~~~
+
+The added AND-OR lies after the base compare on each tree stage. The
+equality and ``nearer`` run in parallel with the compare from the same
+registers and are shorter than it, so each stage gains one AND-OR gate and
+the load of the moved net, about 0.4 to 0.6 ns at ss. ``previous`` changes
+only at a frame's record and has the whole period less the AND-OR and the
+node's select fanout. The closed base has 3.16, 4.60 and 5.23 ns of setup
+slack at ss on the three stages (level 1, level 2 and root, clean-1 and
+clean-3), so every stage keeps more than 2 ns. The stages are read with the
+unit report before and after the change.
+
+ECO 2, sticky saturation flag
+-----------------------------
+
+Function
+~~~~~~~~
+
+Each bank raises ``sat_event`` for one cycle when a photon finds its count
+at 65,535. In the base these outputs are unconnected and synthesis removed
+them. The ECO revision ORs the eight events into ``saturation``, which sets a
+flag in the ring's core-domain logic. The flag is cleared when the status
+snapshot is taken, a set in the snapshot's own cycle wins, and the core reset
+clears it. The snapshot takes the flag into a new bit of ``status_hold``, and
+the ring's status load puts that bit into ``shift[P+109]``, which the base
+loads with 0.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+===========================  ===================================  =========
+item                         logic                                cells
+===========================  ===================================  =========
+``sat_event``, 8 banks       scan flip-flop with reset, D =       16 to 56
+                             ``photon_2`` and ``saturated``
+``saturation``               OR of 8 (two NOR4 and a NAND2)       3
+flag                         scan flip-flop with reset, D =       2 to 3
+                             ``saturation`` or (flag and not
+                             snapshot)
+``status_hold`` bit          scan flip-flop with enable, loaded   1 to 2
+                             in the snapshot cycle
+``shift[P+109]``             its D gains (``load_status`` and     1
+                             the new bit), the base's D being 0
+                             while ``load_status`` is 1
+repeaters on the event nets  from repair (up to 2.7 mm)           10 to 25
+total ECO 2                                                       35 to 90
+===========================  ===================================  =========
+
+``saturated`` (the bank's count equal to 65,535) is the select of the
+bank's saturating increment and is reused where a net of the database
+computes it; otherwise it is a 16-input AND (about 5 cells a bank). The
+snapshot enable (``request_seen`` and not ``acknowledge``) and
+``load_status`` already exist as the enables of ``status_hold`` and of the
+status field.
+
+Ten flip-flops are added:
+
+==================================  ============  ==========================
+register                            clock leaf    chain position
+==================================  ============  ==========================
+``lane[k].bank/sat_event``          that of the   ahead of the bank's
+                                    bank's        ``photon_2``
+                                    ``photon_2``
+``ring/saturation_flag``            that of       ahead of
+                                    ``ring/       ``ring/status_hold[28]``
+                                    status_hold`` 
+``ring/status_hold[29]``            the same      ahead of the flag
+==================================  ============  ==========================
+
+The final names follow the patched RTL's synthesis, and the register names of
+the database match them, which the equivalence proof needs.
+
+Clocks and scan of new flip-flops
+---------------------------------
+
+Every new flip-flop is on the ungated ``clk``. Its clock pin joins the leaf
+net of the register named in the table, which is a few micrometres away, and
+no clock cell is added, moved or resized. A leaf gains at most two sinks.
+
+Each new flip-flop is a scan cell of the library (``sdfrtp_1`` with reset,
+``sedfxtp_1`` with an enable). It takes its scan enable from the leaf of the
+scan enable tree that serves its neighbour, and it is inserted in the chain
+ahead of that neighbour: its SCD takes the net that fed the neighbour's SCD,
+and the neighbour's SCD takes its Q. Each chain that receives one grows by
+one flip-flop, and the scan shift simulation runs on the ECO netlist with the
+new lengths.
+
+Placement, routing and repair
+-----------------------------
+
+The round is a scripted stage (``make eco``) that saves a database after each
+step and restarts from the step whose inputs changed:
+
+1. read the closed base database and its parasitics, remove the fill, and
+   mark every cell locked;
+2. apply ECO 1's patch, place its cells at the centroid of their pins, and
+   legalize the new cells only; save;
+3. apply ECO 2's patch the same way; save;
+4. repair slew, capacitance and setup on the new nets only (repeaters and
+   sizes of new cells), within the cell limit;
+5. incremental global route, removal of the wires of every net whose pins
+   changed, detailed route, antenna repair (up to three rounds), fill, and the
+   GDS.
+
+The database after step 2 (routed the same way) is kept for the proof of
+ECO 1 alone.
+
+Verification
+------------
+
+================================  ==========================================
+check                             what
+================================  ==========================================
+equivalence, ECO 1                database after ECO 1 against the synthesis
+                                  of the RTL with patch 1
+equivalence, ECO 2                final database against the synthesis of
+                                  the RTL with both patches
+bench, coverage, mutants          patched bench on the patched RTL
+gate-level simulation             final netlist, by sign-off
+scan                              shift simulation with the new chain lengths
+frozen                            sign-off's comparison with the base
+                                  database, with the new flip-flops excepted
+================================  ==========================================
