@@ -37,7 +37,7 @@ FINAL_INPUTS = $(STAMPS)/route
 # the hash of its inputs differs from the one stamped after its last success
 define run_stage
 	@mkdir -p $(STAMPS)
-	@hash=$$( (echo "$(NUM_SLOPES) $(RTL_FILES)"; cat $(2)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (echo "$(NUM_SLOPES) $(RTL)"; cat $(2)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -84,7 +84,7 @@ CLOSURE_MARGIN ?= 25
 CLOSURE_PIN_REACH ?= 150
 
 closure: final
-	@hash=$$( (echo "$(NUM_SLOPES) $(RTL_FILES) $(CLOSURE_MARGIN) $(CLOSURE_PIN_REACH)"; cat $(CLOSURE_INPUTS)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (echo "$(NUM_SLOPES) $(RTL) $(CLOSURE_MARGIN) $(CLOSURE_PIN_REACH)"; cat $(CLOSURE_INPUTS)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(CLOSURE_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/closure 2>/dev/null)" ]; then \
 	  echo "closure: inputs unchanged"; \
 	else \
