@@ -177,3 +177,220 @@ does not exist yet is marked planned.
 
 Later changes to the architecture are checked in the same way and added to
 this table.
+
+ECO design review
+-----------------
+
+The ECO design in *Ixia-SFP ECO revision* was checked against the block's
+requirements, the specification, the interface and the run records by
+working ties, saturations, resets and captures through its netlist patches
+and round steps and by recomputing its cell counts, wire lengths and timing,
+and nothing was built or run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 19
+     - ECO 1 rectifies one net per node, found by function ahead of the
+       ``node_right`` buffer tree. Where repair cloned that driver, or where
+       synthesis drives some selects from the complement of ``node_right``,
+       those loads keep the base's choice. In a tie of slopes 2 and 3 after a
+       previous choice of 3, the S bits agree, but the index bits of node 5
+       still take slope 2, so the record names the wrong slope.
+     - serious
+     - Every net equal to ``node_right`` or to its complement is taken from
+       the function search, and each is rectified or has its loads moved to
+       the patched net. The patch lists the nets it changed at each node.
+     - equivalence of ECO 1 and the tie-break ECO testbench with a tie at
+       every node, planned
+   * - 20
+     - The specification takes the previous choice from the tracker, the ECO
+       design from ``frame/slope_index``. After power-up the clear pass scans
+       random bank contents and runs the selector with its results
+       discarded. If that pass reaches the register, the first frame's tie is
+       broken around a random slope instead of 0. If the RTL patch and the
+       netlist patch read different registers, the register-matched proof
+       fails.
+     - minor
+     - The specification, the RTL patch and the netlist patch name one
+       register, and the design states that the clear pass leaves it at 0.
+     - a tie in frame 0 after a core reset, from random and all-ones SRAM
+       contents (the netlist runs of finding 2), planned
+   * - 21
+     - A ring reset after the snapshot, before the ring has loaded the status
+       field, drops the capture. The snapshot has already cleared the flag,
+       and the next snapshot overwrites ``status_hold[29]``, so the saturation
+       is cleared without ever being read. The specification accepts this
+       loss.
+     - minor
+     - The held bit is returned to the flag when the core sees the
+       synchronized ring reset within three cycles after it sees the request
+       fall. That level already crosses for the quiet check. A capture that
+       ends just before a ring reset may then report a saturation twice,
+       which a sticky flag tolerates.
+     - ``test=ring_reset_sweep`` with the flag set, planned
+   * - 22
+     - The new ``status_hold`` bit is given as ``sedfxtp_1``, which has no
+       reset. The interface clears every core register at ``rst_n``, so a
+       patched RTL that follows it gives the bit a reset and the proof of
+       ECO 2 fails on that bit. A patched RTL that does not leaves a core
+       register uncleared.
+     - minor
+     - The cell follows the patched RTL's synthesis, for example
+       ``sdfrtp_1`` with a mux for the enable (two cells).
+     - equivalence of ECO 2, planned
+   * - 23
+     - ``status_hold[29]`` to ``shift[P+109]`` is a new path from ``clk`` to
+       ``ring_clk``. The design names neither the constraint nor the crossing
+       check that covers it. If the one-period ``set_max_delay`` of the status
+       crossing names the snapshot registers one by one, the new path is left
+       unbounded.
+     - minor
+     - The design shows that the status crossing's constraint matches the new
+       bit, and the crossing check lists it as held data behind the
+       acknowledge.
+     - crossings and timing in the ECO revision's sign-off, with the path
+       listed, planned
+   * - 24
+     - The equality count takes range nets at every node, but they exist only
+       at nodes 2 to 6. Nodes 1 and 7 need the full 21-bit equality (21 XNOR
+       and 7 AND cells each) and nodes 2 to 6 about 11 cells each, so the
+       equality takes about 110 cells, not 70 to 100. ECO 1 then needs about
+       150 to 165 cells and both changes 185 to 255. This is before antenna
+       diodes (74 in closure-4's full reroute) and before base cells whose pins
+       are reconnected (about 20), which the design does not say are counted.
+     - minor
+     - The count is redone node by node from the patch, under the rule of
+       sign-off's comparison with the base for added, moved, removed, filler
+       and diode cells, and diodes and hold cells are budgeted.
+     - the comparison with the base database in the ECO revision's sign-off,
+       planned
+   * - 25
+     - The ``nearer`` gates of nodes 4 to 7 connect only to the ``previous``
+       bits (x 210 to 257 um) and to their node's AND-OR, so placement at the
+       centroid of their pins puts them in the west half of the channel, not
+       among the tree's registers. Each such AND-OR is then pulled about
+       200 um west of its node, which adds about 400 um of wire to the level-1
+       stage's critical path outside the 0.4 to 0.6 ns estimate, and four more
+       nets cross the channel beside the ``previous`` bits.
+     - minor
+     - Every gate of a node's patch is placed beside that node's registers,
+       and only repeaters stand along the ``previous`` bits.
+     - unit report of the tree stages on the ECO database, planned
+   * - 26
+     - A ``sat_event`` flip-flop has six pins at its bank's loop and one at
+       the OR of the events in the middle of the channel. The centroid rule
+       puts lane 0's flip-flop about 180 um off the loop (one seventh of the
+       1.2 mm to the OR), not a few micrometres from its leaf, and room was
+       kept near the selector and the ring status, not near the loops. Step 5
+       also removes the wires of every net whose pins changed, so the leaf
+       nets of the frozen tree that gain sinks are routed again.
+     - minor
+     - Each new flip-flop is placed on the free site nearest the register
+       that shares its leaf. The leaf keeps its wires and gains one branch,
+       and the latency and slew of every register on a changed leaf are
+       compared with the base.
+     - clock pin slew and skew in the ECO revision's sign-off, and a
+       comparison of the changed leaves with the base, planned
+   * - 27
+     - Terms such as ``photon_2`` and the ``previous`` bits exist as several
+       equal nets after repair and hold fixing, and the function search takes
+       one without regard to place or arrival. A match on a hold delay chain's
+       output or on a copy 500 um away passes the SAT check and lengthens the
+       new path. The range-equality nets are on the compare's own critical
+       path, and each new load there slows the base compare. The design does
+       not say which reset net the new flip-flops take.
+     - minor
+     - Of equal nets the one with the nearest driver and the earliest arrival
+       is taken, never a delay cell's output, and the neighbour's own reset
+       net serves each new flip-flop. Each reused net is listed with its added
+       load and the slack at its loads before and after.
+     - setup, hold, recovery and removal at ss and ff in the ECO revision's
+       sign-off, planned
+   * - 28
+     - Step 1 reads the base's extracted parasitics and step 4 repairs the
+       new nets, which have none. closure-2 left 12 slew misses this way
+       (EST-0027, worst 2.549 ns on a 580 um net). The ``previous`` bits run
+       1.6 to 2.1 mm and the worst event path, from bank 3 to the ring
+       corner, about 3 mm, so repair seen without wire adds none of the
+       repeaters that the counts assume. Hold is not repaired at all.
+     - serious
+     - The new nets are read from placement before the repair, as in the
+       closure round's second pass, and a hold repair at ff on the new paths
+       follows, with its cells counted.
+     - slew, capacitance and hold in the ECO revision's sign-off, planned
+   * - 29
+     - The round's repair and global route run in a session of their own, and
+       neither the platform's dont-use list nor the met1 to met4 signal layers
+       are held in the database. clean-1's closure round stopped in global
+       routing (GRT-0029) on a ``probe_p_8`` that its repair chose for that
+       reason.
+     - minor
+     - The round sets the flow's dont-use list and routing layers before it
+       repairs or routes.
+     - routing in the ECO revision's sign-off, planned
+   * - 30
+     - Step 5 removes only the wires of the nets whose pins changed and routes
+       them in detail. The base's closure attempts 3 and 4 did the same after
+       removing the wires of 88 and then 125 nets, and stopped on DRT-1010
+       (non-orthogonal wire) on nets such as ``tlm_data[23]``.
+     - serious
+     - The round takes the method that worked in the closure round, every
+       signal wire removed after the incremental global route and the design
+       routed again in full with the clock wires kept, or the cause of
+       DRT-1010 is found first. Every path is then timed again.
+     - routing and DRC in the ECO revision's sign-off, planned
+   * - 31
+     - The new nets are the longest that the round routes (``previous`` about
+       2 mm, events up to about 3 mm). closure-3 failed antenna on a 420 um
+       met1 run straight onto a buffer gate, because the diode repair does not
+       try a net that already has a diode. Repeaters placed along these nets
+       meet the same case, and every diode counts in the 300.
+     - minor
+     - Repeaters are placed so that each long run hangs on a driver output,
+       as in the closure round's second change, and the diodes are counted.
+     - antenna in the ECO revision's sign-off, planned
+   * - 32
+     - Both proofs compare the database with the synthesis of the patched RTL.
+       The step from the patched RTL to that synthesis is sign-off's RTL
+       comparison, which the plan does not list, and on route-3 it passed one
+       point (``ring.status_hold[12]``) on 20,000 random cycles. A random run
+       never brings a bin to 65,535, so a flag or status point resting on
+       simulation would pass a flag that never sets.
+     - serious
+     - The RTL comparison of each patched RTL against its synthesis is listed
+       beside the equivalence, and a point of a new register that rests on
+       simulation is reported as unproved.
+     - equivalence and RTL comparison in the ECO revision's sign-off, planned
+   * - 33
+     - ECO 1 awaits approval, while ECO 2 is needed for the flight model. The
+       round keeps a database and a proof of ECO 1 alone, so if the tie-break
+       is not approved there is neither a database nor a proof of ECO 2
+       alone, and the round runs again.
+     - minor
+     - ECO 2 is applied first, and its database is kept and proved against
+       patch 2 alone. ECO 1 is then added and the final database is proved
+       against both patches.
+     - equivalence of the intermediate database, planned
+   * - 34
+     - The verification lists only the patched bench. The sustained workload
+       never brings a bin to 65,535, so coverage, mutants and gate-level
+       simulation leave the flag's set path unexercised, and the ECO cases of
+       findings 8, 10 and 18 are still planned. A flag cleared one cycle late,
+       or a snapshot enable two cycles wide that reloads the cleared flag,
+       passes every listed check.
+     - serious
+     - The bench patch carries the reference model's tie rule and flag and
+       adds ties at every node with ``previous`` at 0, 7 and in between,
+       equal distances, a frame without a surface between ties, a tie in
+       frame 0 after a core reset, a frame of 65,536 photons to one bin with
+       a saturation in each cycle from three before to three after the
+       snapshot, core and ring resets during a capture, and a tie between
+       slopes 0 and 8 at 9 slopes.
+     - tie-break and saturation flag ECO testbenches, planned
