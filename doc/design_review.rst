@@ -229,11 +229,9 @@ and nothing was built or run for it.
        is cleared without ever being read. The specification accepts this
        loss.
      - minor
-     - The held bit is returned to the flag when the core sees the
-       synchronized ring reset within three cycles after it sees the request
-       fall. That level already crosses for the quiet check. A capture that
-       ends just before a ring reset may then report a saturation twice,
-       which a sticky flag tolerates.
+     - None. The specification accepts the loss, and a ring reset during a
+       capture also loses the rest of that status word. The ECO keeps the
+       specified behaviour.
      - ``test=ring_reset_sweep`` with the flag set, planned
    * - 22
      - The new ``status_hold`` bit is given as ``sedfxtp_1``, which has no
@@ -242,8 +240,10 @@ and nothing was built or run for it.
        ECO 2 fails on that bit. A patched RTL that does not leaves a core
        register uncleared.
      - minor
-     - The cell follows the patched RTL's synthesis, for example
-       ``sdfrtp_1`` with a mux for the enable (two cells).
+     - The cell follows the patched RTL's synthesis. ``status_hold`` has no
+       reset in the base RTL, because it is written before the acknowledge
+       lets the ring read it, and the new bit is written the same way, so it
+       is a ``sedfxtp_1`` like the other bits.
      - equivalence of ECO 2, planned
    * - 23
      - ``status_hold[29]`` to ``shift[P+109]`` is a new path from ``clk`` to
@@ -374,9 +374,9 @@ and nothing was built or run for it.
        is not approved there is neither a database nor a proof of ECO 2
        alone, and the round runs again.
      - minor
-     - ECO 2 is applied first, and its database is kept and proved against
-       patch 2 alone. ECO 1 is then added and the final database is proved
-       against both patches.
+     - None. The ECO revision delivers both changes, ECO 1 first, and each
+       step is proved. A revision with ECO 2 alone would be a round of its
+       own.
      - equivalence of the intermediate database, planned
    * - 34
      - The verification lists only the patched bench. The sustained workload

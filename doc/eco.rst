@@ -29,13 +29,19 @@ ports, pins, pin order, outline               unchanged
 
 No tool computes a functional patch. The patched RTL is synthesized with the
 flow's own script (hierarchical, as the base), and its netlist is the
-reference of the equivalence proofs. The netlist patch below is derived from
-the RTL patch by hand. Its new terms are mapped by Yosys as small modules
-whose inputs are bound to nets of the database, and a net of the database is
-reused wherever one already computes a term. A reused net is found by
-function, from random patterns on the register outputs (biased so that wide
-equalities occur), and proved equal to the term with a SAT check before it is
-used. Cells left without a load are swept.
+reference of the equivalence proofs, and sign-off's RTL comparison checks
+each patched RTL against it. The netlist patch below is derived from the RTL
+patch by hand. Its new terms are mapped by Yosys as small modules whose inputs
+are bound to nets of the database, and a net of the database is reused
+wherever one already computes a term. A reused net is found by function, from
+random patterns on the register outputs (biased so that wide equalities
+occur), and proved equal to the term with a SAT check before it is used. Of
+several equal nets the one whose driver is nearest the new gate is taken,
+never the output of a delay cell. Cells left without a load are swept.
+
+Every cell that sign-off's comparison with the base counts as added or moved
+is in the 300, the repeaters, hold buffers and antenna diodes of the round
+included.
 
 ECO 1, tie-break in the compare tree
 ------------------------------------
@@ -57,15 +63,21 @@ and the ECO revision compares ``S`` followed by the key
 where ``nearer`` is 1 when the right child's key exceeds the left child's.
 ``previous`` is the register ``frame/slope_index`` (4 bits), which already
 holds the index of the last frame that found a surface and is 0 after a core
-reset, so ECO 1 adds no flip-flop.
+reset, so ECO 1 adds no flip-flop. The clear pass after a reset starts neither
+the selector nor a record, so the register is still 0 in the first frame. The
+RTL patch, the netlist patch and the specification name this one register.
 
 Netlist patch
 ~~~~~~~~~~~~~
 
 The base synthesis keeps one net for ``node_right[n]`` ahead of its buffer
-tree. That net (found by function, since repair renamed some of them) is the
-rectification point: a new gate takes its driver's output and all its loads
-move to the new gate.
+tree. Every net of the database that equals ``node_right[n]`` or its
+complement and is not driven from another such net (a clone made by repair,
+or a complement that synthesis built apart) is a rectification point, found by
+function since repair renamed some of them. At each, a new gate takes the
+driver's output and all the net's loads move to the new gate, which gives the
+new function or its complement. The patch lists the nets it changed at each
+node.
 
 ===========  ===================================  =============================
 node         nearer depends on                    terms
@@ -88,11 +100,11 @@ and an AND tree.
 =====================================  ==================
 part                                   cells (estimate)
 =====================================  ==================
-equality, 7 nodes                      70 to 100
+equality, 7 nodes                      about 110
 nearer, 7 nodes                        25 to 35
 final AND-OR at 7 nodes                7
 buffers on ``previous`` (1.5 mm)       about 10
-total ECO 1                            110 to 150
+total ECO 1                            150 to 165
 =====================================  ==================
 
 Placement
@@ -100,9 +112,9 @@ Placement
 
 ``frame/slope_index`` sits in the west of the channel (x about 210 to 257 um,
 y 525 um) and the compare tree in the east of it (x 1,620 to 1,800 um, y 750
-to 1,020 um). The new gates are placed at the centroid of the pins they
-connect, which puts them among the tree's registers, and ``previous`` gets
-repeaters from repair along its route.
+to 1,020 um). Every gate of a node's patch is placed beside that node's
+registers and legalized there, and only repeaters from repair stand along the
+``previous`` bits.
 
 Timing
 ~~~~~~
@@ -112,7 +124,8 @@ equality and ``nearer`` run in parallel with the compare from the same
 registers and are shorter than it, so each stage gains one AND-OR gate and
 the load of the moved net, about 0.4 to 0.6 ns at ss. ``previous`` changes
 only at a frame's record and has the whole period less the AND-OR and the
-node's select fanout. The closed base has 3.16, 4.60 and 5.23 ns of setup
+node's select fanout. The AND-OR of nodes 4 to 7 sits beside its node, so the level-1 stage gains
+no wire. The closed base has 3.16, 4.60 and 5.23 ns of setup
 slack at ss on the three stages (level 1, level 2 and root, clean-1 and
 clean-3), so every stage keeps more than 2 ns. The stages are read with the
 unit report before and after the change.
@@ -180,12 +193,16 @@ the database match them, which the equivalence proof needs.
 Clocks and scan of new flip-flops
 ---------------------------------
 
-Every new flip-flop is on the ungated ``clk``. Its clock pin joins the leaf
-net of the register named in the table, which is a few micrometres away, and
-no clock cell is added, moved or resized. A leaf gains at most two sinks.
+Every new flip-flop is on the ungated ``clk``. It is placed on the free site
+nearest the register named in the table, its clock pin joins that register's
+leaf net, and it takes that register's reset net. No clock cell is added,
+moved or resized. A leaf gains at most two sinks, and the latency and slew at
+every register of a changed leaf are compared with the base.
 
-Each new flip-flop is a scan cell of the library (``sdfrtp_1`` with reset,
-``sedfxtp_1`` with an enable). It takes its scan enable from the leaf of the
+Each new flip-flop is the scan twin of the cell that the patched RTL's
+synthesis gives it (``sdfrtp_1`` for a register with reset, ``sedfxtp_1`` for
+``status_hold``, which has no reset like its other bits). It takes its scan
+enable from the leaf of the
 scan enable tree that serves its neighbour, and it is inserted in the chain
 ahead of that neighbour: its SCD takes the net that fed the neighbour's SCD,
 and the neighbour's SCD takes its Q. Each chain that receives one grows by
@@ -198,19 +215,22 @@ Placement, routing and repair
 The round is a scripted stage (``make eco``) that saves a database after each
 step and restarts from the step whose inputs changed:
 
-1. read the closed base database and its parasitics, remove the fill, and
-   mark every cell locked;
-2. apply ECO 1's patch, place its cells at the centroid of their pins, and
-   legalize the new cells only; save;
-3. apply ECO 2's patch the same way; save;
-4. repair slew, capacitance and setup on the new nets only (repeaters and
-   sizes of new cells), within the cell limit;
-5. incremental global route, removal of the wires of every net whose pins
-   changed, detailed route, antenna repair (up to three rounds), fill, and the
-   GDS.
+1. read the closed base database, set the flow's dont-use cells and signal
+   layers (met1 to met4), remove the fill, and mark every cell locked;
+2. apply ECO 1's patch, place its cells, legalize the new cells only, repair
+   the new nets from placement parasitics (slew, capacitance, setup, then hold
+   at ff), route and save;
+3. apply ECO 2's patch on that database the same way, route and save.
 
-The database after step 2 (routed the same way) is kept for the proof of
-ECO 1 alone.
+Routing follows the closure round, because removing only the wires of the
+changed nets stopped closure-3 and closure-4 on DRT-1010: after an
+incremental global route every signal wire is removed, and the design is
+routed again in full with the clock wires kept, followed by antenna repair (up
+to three rounds, with repeaters placed so that long runs hang on a driver
+output), fill and the GDS. Every path is then timed again.
+
+The database after step 2 is kept for the proof of ECO 1 alone. A database of
+ECO 2 alone is not kept.
 
 Verification
 ------------
@@ -218,11 +238,17 @@ Verification
 ================================  ==========================================
 check                             what
 ================================  ==========================================
+RTL comparison                    each patched RTL against its synthesis,
+                                  with every point of a new register that
+                                  rests on simulation listed as unproved
 equivalence, ECO 1                database after ECO 1 against the synthesis
                                   of the RTL with patch 1
 equivalence, ECO 2                final database against the synthesis of
                                   the RTL with both patches
-bench, coverage, mutants          patched bench on the patched RTL
+bench, coverage, mutants          patched bench on the patched RTL, with
+                                  ties at every node, ``previous`` at 0, 7
+                                  and between, and saturations around the
+                                  snapshot (a bin driven to 65,535)
 gate-level simulation             final netlist, by sign-off
 scan                              shift simulation with the new chain lengths
 frozen                            sign-off's comparison with the base
