@@ -580,8 +580,10 @@ the compare key ``S`` with ``S`` followed by ``(NUM_SLOPES - 1)`` minus the
 distance between the candidate's index and the previous choice. The field is
 unsigned and ``ceil(log2(NUM_SLOPES))`` bits wide (3 bits at 8 slopes, 4 at 9),
 and it cannot underflow. On equal ``S`` the nearer slope wins, and on equal
-distance the lower index. The previous choice is the index held by the tracker
-from the last frame that found a surface, 0 after a core reset. Every candidate
+distance the lower index. The previous choice is the status register
+``slope_index``, which holds the index of the last frame that found a surface
+and is 0 after a core reset (the clear pass after a reset starts no selection
+and writes no record). Every candidate
 already carries its index through the tree. The base revision keeps at least 2
 ns of setup slack at ss on each tree stage for the wider compare. A stage holds
 one 21-bit compare and select, about 3.5 ns at ss, and the wire of one hop.
