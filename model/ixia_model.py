@@ -95,14 +95,29 @@ def sheared(shot, rng, slope):
     return rng - ((shot * slope) >> 8)
 
 
-def histograms(cfg, photons):
-    banks = [[0] * BINS for _ in range(NUM_SLOPES)]
-    for word in photons:
-        shot, rng = fields_of(word)
-        for k in range(NUM_SLOPES):
-            b = (sheared(shot, rng, cfg.slope[k]) - cfg.origin) >> cfg.bin_shift
-            if 0 <= b < BINS and banks[k][b] < COUNT_MAX:
+def count(cfg, banks, word):
+    """Count one photon in every histogram. True when an increment meets a
+    full bin, which raises that bank's saturation event."""
+    shot, rng = fields_of(word)
+    saturated = False
+    for k in range(NUM_SLOPES):
+        b = (sheared(shot, rng, cfg.slope[k]) - cfg.origin) >> cfg.bin_shift
+        if 0 <= b < BINS:
+            if banks[k][b] < COUNT_MAX:
                 banks[k][b] += 1
+            else:
+                saturated = True
+    return saturated
+
+
+def empty_banks():
+    return [[0] * BINS for _ in range(NUM_SLOPES)]
+
+
+def histograms(cfg, photons):
+    banks = empty_banks()
+    for word in photons:
+        count(cfg, banks, word)
     return banks
 
 
@@ -129,11 +144,23 @@ class Scan:
         assert self.S < (1 << 21) and self.T < (1 << 25)
 
 
-def select(scans):
+DISTANCE_BITS = (NUM_SLOPES - 1).bit_length()
+
+
+def select(scans, previous=None):
+    """Largest S that clears, the lowest index on a tie. With previous given
+    (the tie-break of ECO 1), a tie goes to the slope nearest previous first."""
     chosen = None
+    best = None
     for k, result in enumerate(scans):
-        if result.clears and (chosen is None or result.S > scans[chosen].S):
+        if not result.clears:
+            continue
+        key = result.S
+        if previous is not None:
+            key = (key << DISTANCE_BITS) | (NUM_SLOPES - 1 - abs(k - previous))
+        if chosen is None or key > best:
             chosen = k
+            best = key
     return chosen
 
 
@@ -155,9 +182,15 @@ class Block:
     """Ixia-SFP at frame granularity.
 
     update() stands for a ring update whose transfer completes inside the
-    frame that is open, so it applies from the next frame start."""
+    frame that is open, so it applies from the next frame start.
 
-    def __init__(self):
+    tie_break selects ECO 1 (a tie goes to the slope nearest the last one
+    chosen) and sticky ECO 2 (the saturation flag in status bit 13, cleared
+    by snapshot()). Both are off in the base revision."""
+
+    def __init__(self, tie_break=False, sticky=False):
+        self.tie_break = tie_break
+        self.sticky = sticky
         self.shadow = DEFAULTS.copy()
         self.core_reset()
 
@@ -170,6 +203,9 @@ class Block:
         self.locked = 0
         self.slope_index = 0
         self.photons = 0
+        self.saturated = 0
+        self.open_photons = []
+        self.banks = empty_banks()
 
     def ring_reset(self):
         self.shadow = DEFAULTS.copy()
@@ -182,7 +218,14 @@ class Block:
         return ((self.frames & 0xFF)
                 | (self.locked << 8)
                 | (self.slope_index << 9)
+                | (self.saturated << 13)
                 | (min(self.photons, COUNT_MAX) << 16))
+
+    def snapshot(self):
+        """Status taken by a ring capture, which clears the saturation flag."""
+        value = self.status()
+        self.saturated = 0
+        return value
 
     def capture(self):
         return self.shadow.pack() | (self.status() << (P + 96))
@@ -193,13 +236,24 @@ class Block:
         half = (self.cfg.tlm_width << self.cfg.bin_shift) >> 1
         return self.centre - half <= height < self.centre + half
 
-    def frame(self, photons):
-        cfg = self.cfg
+    def accept(self, photons):
+        """Photons taken into the open frame ahead of its marker."""
         for word in photons:
             assert not word & MARKER
+            self.open_photons.append(word)
+            if count(self.cfg, self.banks, word) and self.sticky:
+                self.saturated = 1
+
+    def frame(self, photons=()):
+        """The open frame's remaining photons and its marker."""
+        self.accept(photons)
+        cfg = self.cfg
+        photons = self.open_photons
         forwarded = [word for word in photons if self.forwarded(word)]
-        scans = [Scan(cfg, bank) for bank in histograms(cfg, photons)]
-        chosen = select(scans)
+        scans = [Scan(cfg, bank) for bank in self.banks]
+        chosen = select(scans, self.slope_index if self.tie_break else None)
+        self.open_photons = []
+        self.banks = empty_banks()
 
         if chosen is not None:
             best = scans[chosen]
