@@ -195,3 +195,5 @@ handoff: closure
 	  test -s $(HANDOFF)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; \
 	done
 	@ls -l $(HANDOFF)
+
+include eco/eco.mk
