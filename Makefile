@@ -197,3 +197,72 @@ handoff: closure
 	@ls -l $(HANDOFF)
 
 include eco/eco.mk
+
+# ECO revision on the closed database: the patched RTL synthesized as the
+# base was, then ECO 1 and ECO 2 each applied, placed, repaired and routed
+# (flow/eco_round.tcl) on the database before it
+ECO_WORK := $(abspath build/eco)
+ECO1_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/eco1
+ECO2_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/eco2
+ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+ECO_ROUND_INPUTS := flow/eco_derive.py flow/eco_nearer.v flow/eco_dump.tcl flow/eco_round.tcl flow/padding.tcl
+SYNTH_SOURCES = $(SDC) $(wildcard $(dir $(SDC))*.tcl) flow/config.mk flow/sram_views.py
+
+.PHONY: eco-synth eco1 eco2 eco
+
+# eco_synth number, folder of the patched RTL
+define eco_synth
+	@mkdir -p $(ECO_WORK)/stamps
+	@hash=$$( (echo "$(NUM_SLOPES) $(RTL)"; cat $(addprefix $(2)/,$(notdir $(RTL))) $(SYNTH_SOURCES)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_WORK)/synth$(1)/results/sky130hd/$(DESIGN)/base/1_2_yosys.v ] \
+	  && [ "$$hash" = "$$(cat $(ECO_WORK)/stamps/synth$(1) 2>/dev/null)" ]; then \
+	  echo "eco-synth $(1): inputs unchanged"; \
+	else \
+	  rm -f $(ECO_WORK)/stamps/synth$(1); \
+	  python3 flow/sram_views.py --out $(ECO_WORK)/synth$(1)/views; \
+	  env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+	    WORK_HOME=$(ECO_WORK)/synth$(1) NUM_CORES=$(NUM_CORES) NUM_SLOPES=$(NUM_SLOPES) \
+	    VERILOG_FILES="$(abspath $(addprefix $(2)/,$(notdir $(RTL))))" SDC_FILE=$(abspath $(SDC)) \
+	    do-yosys-canonicalize do-yosys do-1_synth; \
+	  echo $$hash > $(ECO_WORK)/stamps/synth$(1); \
+	fi
+endef
+
+eco-synth: eco-rtl
+	$(call eco_synth,1,build/eco/rtl1)
+	$(call eco_synth,2,build/eco/rtl)
+
+# eco_round number, start database, stamp of the start
+define eco_round
+	@mkdir -p $(ECO_WORK)/stamps $(ECO_WORK)/round$(1)
+	@hash=$$( (echo "$(1)"; cat $(3) $(ECO_WORK)/stamps/synth$(1) $(ECO_ROUND_INPUTS)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(WORK_HOME)/results/sky130hd/$(DESIGN)/eco$(1)/6_final.gds ] \
+	  && [ "$$hash" = "$$(cat $(ECO_WORK)/stamps/eco$(1) 2>/dev/null)" ]; then \
+	  echo "eco$(1): inputs unchanged"; \
+	else \
+	  rm -f $(ECO_WORK)/stamps/eco$(1); \
+	  start=$$(date +%s); \
+	  ECO_START=$(2) ECO_WORK=$(ECO_WORK)/round$(1) openroad -no_init -no_splash -threads $(NUM_CORES) \
+	    -exit flow/eco_dump.tcl > $(ECO_WORK)/round$(1)/dump.log 2>&1 \
+	    || { echo "eco$(1): the start database could not be read, see $(ECO_WORK)/round$(1)/dump.log"; exit 1; }; \
+	  python3 flow/eco_derive.py --change $(1) --netlist $(ECO_WORK)/round$(1)/start.v \
+	    --places $(ECO_WORK)/round$(1)/places.txt --liberty $(ECO_LIBERTY) \
+	    --reference $(ECO_WORK)/synth$(1)/results/sky130hd/$(DESIGN)/base/1_2_yosys.v \
+	    --dont-use "$$($(ORFS) -s print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
+	    --work $(ECO_WORK)/round$(1) --edits $(ECO_WORK)/round$(1)/edits.tcl \
+	    --report $(ECO_WORK)/round$(1)/patch.json; \
+	  $(ORFS) FLOW_VARIANT=eco$(1) ECO_START=$(2) ECO_EDITS=$(ECO_WORK)/round$(1)/edits.tcl \
+	    run RUN_SCRIPT=$(abspath flow/eco_round.tcl) RUN_LOG_NAME_STEM=eco_round; \
+	  $(ORFS) FLOW_VARIANT=eco$(1) do-6_report do-gds; \
+	  echo "eco$(1): $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
+	  echo $$hash > $(ECO_WORK)/stamps/eco$(1); \
+	fi
+endef
+
+eco1: closure eco-synth
+	$(call eco_round,1,$(CLOSURE_RESULTS)/6_final.odb,$(STAMPS)/closure)
+
+eco2: eco1
+	$(call eco_round,2,$(ECO1_RESULTS)/6_final.odb,$(ECO_WORK)/stamps/eco1)
+
+eco: eco2
