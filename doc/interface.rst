@@ -268,6 +268,14 @@ the FIFO to the next tag leaving it takes at most 300 cycles, so in sustained
 traffic ``tag_valid`` is high and ``tag_ready`` low for at most 300 cycles in
 any one frame.
 
+Every histogram is scanned in the same 256 cycles, and all scans start and
+end in the same cycle, so the frame end takes the same number of cycles in
+every frame. When a marker is accepted with the FIFO empty, no record waiting
+and ``tlm_ready`` and ``srf_ready`` high, its record is taken at the 296th
+rising edge of ``clk`` after the edge that accepts the marker. A photon
+accepted at the next edge and inside the new telemetry window leaves on
+``tlm_*`` at the 303rd.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -444,11 +452,18 @@ cleared, and the ring ignores ``ring_en``, ``ring_cap`` and ``ring_upd`` while
 also ignores its commands at the first two rising edges of ``ring_clk`` after
 ``ring_rst_n`` rises, and takes them from the third edge on.
 
-A core reset alone loses the frame in progress and the photons in the FIFO, and
-loads the shadow as it stands, so the last completed update is in force from
-frame 0. A ring reset alone never changes the core's configuration and never
-starts a transfer. A ring reset during a capture may leave the status
-snapshot taken in the core unread.
+With ``ring_rst_n`` high since before ``rst_n`` rose, a tag presented while
+``rst_n`` is low is taken at the 275th rising edge of ``clk`` after ``rst_n``
+rises. A ``ring_clk`` edge that takes ``ring_upd`` between the 256th and the
+270th of these edges starts the reload's copy again and delays the tag by up
+to 6 cycles. An update at any other time leaves the 275 cycles unchanged.
+
+A core reset alone loses the frame in progress, including a frame whose marker
+was taken but whose record has not been transferred, and the photons in the
+FIFO. It loads the shadow as it stands, so the last completed update is in
+force from frame 0. A ring reset alone never changes the core's configuration
+and never starts a transfer. A ring reset during a capture may leave the
+status snapshot taken in the core unread.
 
 Scan
 ----
@@ -457,3 +472,57 @@ Scan
 deselects the SRAMs. ``scan_en`` shifts every chain and opens every clock gate.
 Both are 0 in functional use. Chains 0 to 7 hold the ``clk`` flip-flops and
 chain 8 the ``ring_clk`` flip-flops.
+
+Clock gating
+~~~~~~~~~~~~
+
+The registers below are clocked through ``ixia_clock_gate`` cells. With
+``scan_en`` low a gate passes the edge that ends a cycle only when the cycle
+has one of the conditions in the last column, and the registers behind it
+hold at every other edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - registers
+     - open in a cycle with
+   * - window, one per histogram
+     - ``clk``
+     - window width, delay line, word index, window pipeline, best sum and
+       offset, total, done
+     - the scan start, a scan word, a word in the window pipeline, or done
+   * - shift
+     - ``ring_clk``
+     - ring shift register
+     - ``ring_cap``, ``ring_en`` or the status load
+   * - shadow
+     - ``ring_clk``
+     - configuration shadow
+     - ``ring_upd``
+   * - staging
+     - ``clk``
+     - staging register
+     - the reload's copy after a core reset, or a later toggle change, while
+       the ring is out of reset
+   * - pending
+     - ``clk``
+     - pending register
+     - a copy kept after its five quiet cycles
+   * - active
+     - ``clk``
+     - configuration in force
+     - a frame start with a kept copy waiting
+
+The words of a scan arrive in consecutive cycles and the window registers are
+read only in the cycles that their valid flags mark, so an edge added to an
+idle cycle changes no port. Every gate is open while ``scan_en`` is high. In
+the RTL, whose chains are not yet stitched, a shift with ``scan_en`` high then
+reaches the shadow at every ``ring_clk`` edge and the configuration in force a
+few ``clk`` cycles later, without ``ring_upd`` or a frame start. In the block
+with its chains every flip-flop takes its scan input while ``scan_en`` is
+high, so functional traffic has no defined outcome at the ports then, and the
+testbench holds ``scan_en`` low. The open gates are shown by the scan shift
+simulation, in which every chain must return its input after exactly as many
+cycles as it has flip-flops.
