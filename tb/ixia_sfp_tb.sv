@@ -1209,6 +1209,351 @@ module ixia_sfp_tb;
              tlm_checked - tlm_start, srf_checked - srf_start, cycle - start_cycle);
   endtask
 
+  // frames of photons at shot 0
+  // At shot 0 every slope sees the same histogram, so the record follows from
+  // the interface's rules with slope 0 chosen on the tie. The cycle counts are
+  // exact with the ring out of reset, the FIFO empty at the marker and both
+  // sinks ready.
+  localparam int RELEASE_TO_READY = 275;
+  localparam int MARKER_TO_RECORD = 296;
+  localparam int MARKER_TO_PHOTON = 303;
+  localparam int PLAIN_LIMIT = 2000;
+
+  int plain_histogram[int];
+  int plain_photons = 0;
+  int plain_frame_ends = 0;
+  longint plain_centre = 0;
+  logic [31:0] plain_status = '0;
+  bit plain_found = 0;
+  longint plain_marker_cycle = 0;
+  longint srf_rise_cycle = -1;
+  longint tlm_rise_cycle = -1;
+  bit srf_valid_last = 0;
+  bit tlm_valid_last = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && srf_valid && !srf_valid_last)
+      srf_rise_cycle <= cycle;
+    if (rst_n && tlm_valid && !tlm_valid_last)
+      tlm_rise_cycle <= cycle;
+    srf_valid_last <= rst_n && srf_valid;
+    tlm_valid_last <= rst_n && tlm_valid;
+  end
+
+  function automatic void plain_restart();
+    plain_histogram.delete();
+    plain_photons = 0;
+    plain_frame_ends = 0;
+    plain_status = '0;
+    plain_centre = longint'(core_config[P+21:P]) + (longint'(256) << core_config[P+25:P+22]);
+  endfunction
+
+  function automatic longint plain_height(int bin);
+    return longint'(core_config[P+21:P]) + (longint'(bin) << core_config[P+25:P+22]);
+  endfunction
+
+  task automatic plain_photon(longint height);
+    longint origin = longint'(core_config[P+21:P]);
+    int shift = core_config[P+25:P+22];
+    longint half = (longint'(core_config[P+91:P+83]) << shift) >> 1;
+    longint bin = (height - origin) >>> shift;
+    logic [31:0] data = {1'b0, 9'd0, 22'(height)};
+    if (height >= plain_centre - half && height < plain_centre + half) begin
+      tlm_expected0.push_back(data);
+      tlm_expected1.push_back(data);
+      tlm_line0.push_back(0);
+      tlm_line1.push_back(0);
+    end
+    if (bin >= 0 && bin < 512)
+      plain_histogram[int'(bin)] = plain_histogram.exists(int'(bin)) ? plain_histogram[int'(bin)] + 1 : 1;
+    plain_photons++;
+    send_tag(data);
+  endtask
+
+  task automatic plain_photons_at(int bin, int count);
+    repeat (count)
+      plain_photon(plain_height(bin));
+  endtask
+
+  // expected record and status of the frame that the next marker ends
+  function automatic void plain_frame_end(bit deliver);
+    int shift = core_config[P+25:P+22];
+    int width = core_config[P+31:P+26] < 2 ? 2 : core_config[P+31:P+26] > 32 ? 32 : core_config[P+31:P+26];
+    longint origin = longint'(core_config[P+21:P]);
+    longint slope = longint'($signed(core_config[15:0]));
+    longint step = longint'(core_config[P+82:P+74]) << shift;
+    longint counts[512];
+    longint best = -1;
+    longint total = 0;
+    longint background;
+    longint threshold;
+    longint target;
+    longint move;
+    int offset = 0;
+    bit found;
+    foreach (counts[b])
+      counts[b] = plain_histogram.exists(b) ? plain_histogram[b] : 0;
+    for (int o = 0; o <= 512 - width; o++) begin
+      longint sum = 0;
+      for (int b = o; b < o + width; b++)
+        sum += counts[b];
+      if (sum > best) begin
+        best = sum;
+        offset = o;
+      end
+    end
+    foreach (counts[b])
+      total += counts[b];
+    background = total - best;
+    threshold = ((background * longint'(core_config[P+47:P+32])) >> 16) + longint'(core_config[P+63:P+48]);
+    found = best > threshold;
+    plain_found = found;
+    if (found) begin
+      target = origin + (((longint'(2 * offset + width)) << shift) >>> 1) +
+               ((slope * longint'(core_config[P+73:P+64])) >>> 8);
+      move = target - plain_centre;
+      if (move > step)
+        move = step;
+      if (move < -step)
+        move = -step;
+      plain_centre += move;
+    end
+    if (deliver) begin
+      logic [63:0] record = {7'(plain_frame_ends), found, 4'd0, found ? 9'(offset) : 9'd0,
+                             found ? 21'(best) : 21'd0, 22'(plain_centre)};
+      srf_expected0.push_back(record);
+      srf_expected1.push_back(record);
+    end
+    plain_frame_ends++;
+    plain_status = {16'(plain_photons > 65535 ? 65535 : plain_photons), 3'b000, 4'd0,
+                    found, 8'(plain_frame_ends)};
+    plain_histogram.delete();
+    plain_photons = 0;
+  endfunction
+
+  // marker latencies, taken from the edge that accepts the marker
+  task automatic plain_latencies(bit photon_after, string where);
+    int waited = 0;
+    while (srf_rise_cycle <= plain_marker_cycle || (photon_after && tlm_rise_cycle <= plain_marker_cycle)) begin
+      @(posedge clk);
+      if (++waited > PLAIN_LIMIT) begin
+        fail($sformatf("%s: no record or photon within %0d cycles of the marker", where, PLAIN_LIMIT));
+        return;
+      end
+    end
+    $display("%s: %s, record %0d cycles after the marker", where, plain_found ? "surface" : "no surface",
+             srf_rise_cycle - plain_marker_cycle);
+    if (srf_rise_cycle - plain_marker_cycle != MARKER_TO_RECORD)
+      fail($sformatf("%s: srf_valid rose %0d cycles after the marker, expected %0d", where,
+                     srf_rise_cycle - plain_marker_cycle, MARKER_TO_RECORD));
+    if (photon_after && tlm_rise_cycle - plain_marker_cycle != MARKER_TO_PHOTON)
+      fail($sformatf("%s: the photon behind the marker left %0d cycles after it, expected %0d", where,
+                     tlm_rise_cycle - plain_marker_cycle, MARKER_TO_PHOTON));
+  endtask
+
+  // The marker waits until the FIFO has drained. With timed set the record and
+  // the photon behind the marker, at the new window's centre, are timed.
+  task automatic plain_marker(bit timed, bit photon_after, string where);
+    idle_tags();
+    repeat (12) @(posedge clk);
+    settle();
+    if (timed && srf_valid)
+      fatal({where, ": a record is still waiting, the frame end cannot be timed"});
+    plain_frame_end(1);
+    send_tag(32'h8000_0000);
+    plain_marker_cycle = last_marker_cycle;
+    if (photon_after)
+      plain_photon(plain_centre);
+    idle_tags();
+    if (timed)
+      plain_latencies(photon_after, where);
+  endtask
+
+  // core reset alone with the marker of an empty frame 0 presented throughout,
+  // so that the first tag is taken at the first cycle of tag_ready
+  task automatic plain_assert(longint assert_cycle);
+    if (assert_cycle < 0) begin
+      @(posedge clk);
+    end else begin
+      while (cycle < assert_cycle)
+        @(posedge clk);
+    end
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    checking = 0;
+    srf_hold = 0;
+    tag_valid = 1'b1;
+    tag_data = 32'h8000_0000;
+  endtask
+
+  task automatic plain_release();
+    flush_expected();
+    restart_status();
+    core_config = shadow_expected;
+    plain_restart();
+    plain_frame_end(1);
+    rst_n = 1'b1;
+    checking = 1;
+    last_record_cycle = cycle;
+  endtask
+
+  task automatic plain_ready(bit photon_after, string where);
+    int edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (!tag_ready && edges <= READY_MAX + 2);
+    if (edges != RELEASE_TO_READY)
+      fail($sformatf("%s: the tag presented through the core reset was taken %0d cycles after the release, expected %0d",
+                     where, edges, RELEASE_TO_READY));
+    settle();
+    plain_marker_cycle = last_marker_cycle;
+    if (photon_after)
+      plain_photon(plain_centre);
+    idle_tags();
+    plain_latencies(photon_after, where);
+  endtask
+
+  task automatic plain_reset(longint assert_cycle, bit photon_after, string where);
+    plain_assert(assert_cycle);
+    #(4.0 * period_ns);
+    plain_release();
+    plain_ready(photon_after, where);
+  endtask
+
+  task automatic plain_capture(string where);
+    wait_quiet(where);
+    ring_take();
+    check_capture(shadow_expected, 1, plain_status, where);
+    ring_give();
+  endtask
+
+  task automatic plain_end(string where);
+    wait_quiet(where);
+    if (tlm_expected0.size() != 0 || srf_expected0.size() != 0)
+      fail($sformatf("%s: outputs missing at the end", where));
+  endtask
+
+  // the frame end in cycles, with every histogram scanned in step
+  task automatic frame_end_timing();
+    string where = "frame end timing";
+    tlm_mode = 0;
+    srf_mode = 0;
+    gaps = 0;
+    ring_update(default_config(), where);
+    plain_reset(-1, 1, {where, ", frame 0"});
+    plain_photons_at(280, 9);
+    plain_marker(1, 1, {where, ", frame 1"});
+    plain_photons_at(300, 2);
+    plain_marker(1, 1, {where, ", frame 2"});
+    plain_photons_at(250, 30);
+    plain_photons_at(400, 3);
+    plain_marker(1, 0, {where, ", frame 3"});
+    plain_capture(where);
+    plain_end(where);
+  endtask
+
+  // records and status around core resets, frames with and without a surface
+  task automatic surfaces_around_resets();
+    string where = "surfaces around core resets";
+    int cut_before[5] = '{1, 2, 5, 9, 10};
+    config_t other = default_config();
+    realtime ring_edge;
+    real phase;
+    other[15:0] = 16'd64;
+    other[P+21:P] = 22'd3000;
+    other[P+31:P+26] = 6'd8;
+    other[P+63:P+48] = 16'd2;
+    tlm_mode = 0;
+    srf_mode = 0;
+    gaps = 0;
+    ring_update(default_config(), where);
+    plain_reset(-1, 1, {where, ", frame 0"});
+
+    // surface, none, surface, none
+    plain_photons_at(280, 9);
+    plain_marker(1, 1, {where, ", frame 1"});
+    plain_photons_at(300, 2);
+    plain_marker(1, 1, {where, ", frame 2"});
+    plain_capture(where);
+    plain_photons_at(262, 12);
+    plain_marker(1, 1, {where, ", frame 3"});
+    plain_photons_at(200, 1);
+    plain_marker(1, 0, {where, ", frame 4"});
+    plain_capture(where);
+
+    // a record held across the next frame end, which waits before the choice of slope
+    plain_photons_at(280, 10);
+    srf_hold = 1;
+    plain_marker(1, 0, {where, ", frame 5"});
+    plain_photons_at(250, 20);
+    plain_marker(0, 0, {where, ", frame 6"});
+    repeat (MARKER_TO_RECORD + 100) @(posedge clk);
+    if (!srf_valid)
+      fail({where, ": srf_valid fell while srf_ready was held low"});
+    srf_hold = 0;
+    plain_capture(where);
+
+    // core resets a few cycles before the record of a frame with a surface
+    foreach (cut_before[n]) begin
+      string label = $sformatf("%s, reset %0d cycles before the record", where, cut_before[n]);
+      plain_photons_at(270, 8);
+      idle_tags();
+      repeat (12) @(posedge clk);
+      settle();
+      plain_frame_end(0);
+      send_tag(32'h8000_0000);
+      idle_tags();
+      plain_reset(last_marker_cycle + MARKER_TO_RECORD - cut_before[n], 1, label);
+      if (n == 0)
+        plain_capture(label);
+      plain_photons_at(275, 7);
+      plain_marker(1, 0, label);
+    end
+
+    // an update whose toggle reaches the core in the first cycles after the
+    // release, with the toggle at either value
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    @(posedge clk);
+    phase = ($realtime - ring_edge) / period_ns;
+    phase -= $floor(phase);
+    if (phase * period_ns < 0.001 || (1.0 - phase) * period_ns < 0.001)
+      fatal($sformatf("%s: ring_clk edges fall on clk edges, the order of a trial is a race", where));
+    for (int lead = -3; lead <= 3; lead++) begin
+      string label = $sformatf("%s, release %0d cycles from the ring_upd edge", where, lead);
+      config_t value = lead % 2 == 0 ? other : default_config();
+      realtime update_edge;
+      wait_quiet(label);
+      ring_take();
+      ring_shift_in({32'h0, value});
+      plain_assert(-1);
+      #(4.0 * period_ns);
+      @(negedge ring_clk);
+      ring_upd <= 1'b1;
+      shadow_expected = value;
+      update_edge = $realtime + ring_period_ns / 2.0;
+      fork
+        begin
+          #(update_edge + lead * period_ns - $realtime);
+          plain_release();
+          plain_ready(1, label);
+        end
+        begin
+          @(posedge ring_clk);
+          if ($realtime - update_edge > 0.01 || update_edge - $realtime > 0.01)
+            fatal($sformatf("%s: ring_upd taken at %0.3f ns, planned for %0.3f ns", label, $realtime, update_edge));
+          @(negedge ring_clk);
+          ring_upd <= 1'b0;
+          ring_give();
+        end
+      join
+      plain_photons_at(262, 9);
+      plain_marker(1, 0, label);
+    end
+    plain_end(where);
+  endtask
+
   // runs
   initial begin
     string cases[$];
@@ -1263,7 +1608,7 @@ module ixia_sfp_tb;
         cases = '{"reset_core"};
         tlm_mode = 1;
         srf_mode = 1;
-        cycle_limit = 50000;
+        cycle_limit = 120000;
       end
       "reset_ring": begin
         cases = '{"reset_ring"};
@@ -1306,6 +1651,10 @@ module ixia_sfp_tb;
 
     foreach (cases[n])
       run_case(cases[n]);
+    if (test == "cases")
+      frame_end_timing();
+    if (test == "reset_core")
+      surfaces_around_resets();
 
     if (test == "workload") begin
       if (stall_in_frame > stall_worst)
