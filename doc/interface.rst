@@ -526,3 +526,35 @@ high, so functional traffic has no defined outcome at the ports then, and the
 testbench holds ``scan_en`` low. The open gates are shown by the scan shift
 simulation, in which every chain must return its input after exactly as many
 cycles as it has flip-flops.
+
+ECO revision
+------------
+
+The ECO revision keeps every port, timing and register of this interface and
+changes two behaviours.
+
+The frame end breaks a tie of sums between slopes (ECO 1). Of two candidates
+whose sums are equal, the one whose ``k`` is nearer ``slope_index`` wins, and
+of two at equal distance the lower ``k``. ``slope_index`` is the slope of the
+last frame that found a surface, 0 after a core reset.
+
+Status bit ``P+109`` becomes the saturation flag (ECO 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``P+109``
+     - ``saturated``
+     - an increment has met a count of 65535 in any histogram since the last
+       status snapshot, 0 after a core reset
+   * - ``P+111:P+110``
+     -
+     - reserved, read 0
+
+The flag is cleared when the snapshot is taken. A saturation in the
+snapshot's own core cycle is not in that snapshot and is kept for the next
+one. A ring reset during a capture can leave the snapshot unread, and a flag
+that it took is then lost.
