@@ -170,31 +170,45 @@ report-units:
 	$(ORFS) FLOW_VARIANT=$(UNITS_VARIANT) run RUN_SCRIPT=$(abspath flow/report_units.tcl) \
 	  RUN_LOG_NAME_STEM=report_units_$(UNITS_STAGE) UNITS_STAGE=$(UNITS_STAGE)
 
-# hand-off views of the closed block: GDS, LEF, Liberty at each sign-off
-# corner (a session each), netlist, SPEF and the resolved constraints of both
-# modes
-HANDOFF := $(WORK_HOME)/handoff
+# hand-off views of the base (closure) and of the ECO revision (eco2): GDS,
+# LEF, Liberty at each sign-off corner (a session each), netlist, SPEF and the
+# resolved constraints of both modes
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-.PHONY: handoff
-handoff: closure
-	@mkdir -p $(HANDOFF)
+
+# handoff_views variant, folder
+define handoff_views
+	@mkdir -p $(2)
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(ORFS) FLOW_VARIANT=closure run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) & \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(2) & \
 	done; \
 	for mode in func shift; do \
-	  $(ORFS) FLOW_VARIANT=closure run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$mode \
-	    HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) & \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$mode \
+	    HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=$$mode HANDOFF_DIR=$(2) & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
-	cp $(CLOSURE_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(CLOSURE_RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(CLOSURE_RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	cp $(WORK_HOME)/results/sky130hd/$(DESIGN)/$(1)/6_final.gds $(2)/$(DESIGN).gds
+	cp $(WORK_HOME)/results/sky130hd/$(DESIGN)/$(1)/6_final.v $(2)/$(DESIGN).v
+	cp $(WORK_HOME)/results/sky130hd/$(DESIGN)/$(1)/6_final.spef $(2)/$(DESIGN).spef
+	@# the block may be flipped about either axis to keep the chip grid over
+	@# copies stacked north to south
+	sed -i 's/^\(\s*\)CLASS BLOCK ;/&\n\1SYMMETRY X Y ;/' $(2)/$(DESIGN).lef
 	for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib); do \
-	  test -s $(HANDOFF)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; \
+	  test -s $(2)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; \
 	done
-	@ls -l $(HANDOFF)
+	grep -q "SYMMETRY X Y" $(2)/$(DESIGN).lef
+	@ls -l $(2)
+endef
+
+.PHONY: handoff handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+
+handoff-base: closure
+	$(call handoff_views,closure,$(WORK_HOME)/handoff)
+
+handoff-eco: eco2
+	$(call handoff_views,eco2,$(WORK_HOME)/handoff_eco)
 
 include eco/eco.mk
 
