@@ -280,3 +280,15 @@ eco2: eco1
 	$(call eco_round,2,$(ECO1_RESULTS)/6_final.odb,$(ECO_WORK)/stamps/eco1)
 
 eco: eco2
+
+# sign-off of the ECO revision: ECO 1's database proved against the RTL with
+# patch 1, then every check on the database with both patches, with the scan
+# shift simulation of its chains
+.PHONY: signoff-eco
+signoff-eco: eco2
+	python3 tests/scan/scan_sim.py --results $(ECO2_RESULTS) --build build/scan_eco
+	signoff run signoff/ixia_sfp_eco.toml -D revision=1 --only equiv -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ixia_sfp_eco1 2>&1 | tee build/signoff_eco1.log
+	@grep -q "^PASS  equiv" build/signoff_eco1.log
+	signoff run signoff/ixia_sfp_eco.toml -j $(SIGNOFF_CORES) --record 2>&1 | tee build/signoff_eco.log
+	@tail -n 1 build/signoff_eco.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
