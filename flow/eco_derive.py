@@ -176,7 +176,7 @@ def location(netlist, places, net):
     return None
 
 
-def pick(netlist, places, candidates, near):
+def pick(netlist, places, candidates, near, spare_load=False):
     usable = []
     for net, inverted in candidates:
         driver = netlist.driver.get(net)
@@ -184,6 +184,9 @@ def pick(netlist, places, candidates, near):
             continue
         place = location(netlist, places, net)
         distance = abs(place[0] - near[0]) + abs(place[1] - near[1]) if place and near else 1e9
+        # a weakest-drive gate takes no further load from afar
+        if spare_load and driver and re.search(r"_[01]$", netlist.cells[driver[0]][0]) and distance > 80:
+            continue
         usable.append((distance, inverted, net))
     if not usable:
         return None
@@ -350,8 +353,11 @@ def eco1(netlist, simulator, places, patch, args):
         for bit in reversed(range(SUM_BITS)):
             greater = greater | (equal & s_right[bit] & ~s_left[bit])
             equal = equal & ~(s_right[bit] ^ s_left[bit])
+        # Synthesis also builds selects from the compare term without the right
+        # child's valid, so nets of either function are rectification points.
         base = v_right & (~v_left | greater)
-        candidates = table.get(base.tobytes(), [])
+        partial = ~v_left | greater
+        candidates = table.get(base.tobytes(), []) + table.get(partial.tobytes(), [])
         points = roots(netlist, candidates)
         if not points:
             raise DeriveError(f"no net of the database computes node_right[{node}]")
@@ -372,7 +378,7 @@ def eco1(netlist, simulator, places, patch, args):
             term = simulator.one.copy()
             for high in range(low, SUM_BITS):
                 term = term & xnors[high]
-                found = pick(netlist, places, table.get(term.tobytes(), []), near)
+                found = pick(netlist, places, table.get(term.tobytes(), []), near, spare_load=True)
                 if found and high > low:
                     ranges.append((high - low + 1, low, high, found))
         cover = []
@@ -426,11 +432,8 @@ def eco1(netlist, simulator, places, patch, args):
             ports.append(f"input previous_{bit}")
             bindings[f"previous_{bit}"] = previous_buffered[bit]
             previous_bits.append(f"previous_{bit}")
-        outputs = []
-        for number, (net, inverted) in enumerate(points):
-            ports.append(f"input base_{number}")
-            ports.append(f"output choice_{number}")
-            outputs.append((number, net, inverted))
+        outputs = [(number, net, inverted) for number, (net, inverted) in enumerate(points)]
+        ports.append("output tie")
 
         lines = [f"module eco1_node_{node} ({', '.join(p.split()[1] for p in ports)});"]
         lines += [f"  {p};" for p in ports]
@@ -439,25 +442,27 @@ def eco1(netlist, simulator, places, patch, args):
         lines.append(f"  wire [{args.previous_bits - 1}:0] previous = {{{', '.join(reversed(previous_bits))}}};")
         lines.append(f"  wire equal = {' & '.join(terms)};")
         lines.append(args.nearer)
-        lines.append("  wire tie = valid_left & valid_right & equal & nearer;")
-        for number, net, inverted in outputs:
-            if inverted:
-                lines.append(f"  assign choice_{number} = ~(~base_{number} | tie);")
-            else:
-                lines.append(f"  assign choice_{number} = base_{number} | tie;")
+        lines.append("  assign tie = valid_left & valid_right & equal & nearer;")
         lines.append("endmodule")
         mapped = map_module("\n".join(lines) + "\n", f"eco1_node_{node}", args.liberty, args.dont_use,
                             Path(args.work) / "modules")
 
-        # the driver keeps its place and drives a new net, the patch drives the old one
+        # The driver keeps its place and drives a new net, and a gate as strong
+        # as the base's buffer trees need takes the old net with all its loads.
+        tie = patch.net(f"eco1_tie_{node}")
+        bindings["tie"] = tie
+        before = len(patch.cells)
+        patch.instantiate(mapped, bindings, near, f"node{node}")
         for number, net, inverted in outputs:
             cell, pin = netlist.driver[net]
             moved = patch.net(f"eco1_base_{node}_{number}")
             patch.reconnect(cell, pin, moved)
-            bindings[f"base_{number}"] = moved
-            bindings[f"choice_{number}"] = net
-        before = len(patch.cells)
-        patch.instantiate(mapped, bindings, near, f"node{node}")
+            if inverted:
+                patch.cell("sky130_fd_sc_hd__and2b_4", f"eco1_node{node}_choice_{number}",
+                           {"A_N": tie, "B": moved, "X": net}, near)
+            else:
+                patch.cell("sky130_fd_sc_hd__or2_4", f"eco1_node{node}_choice_{number}",
+                           {"A": moved, "B": tie, "X": net}, near)
         report[node] = {
             "rectified": [{"net": net, "complement": inverted} for _, net, inverted in outputs],
             "ranges": [{"bits": [low, high], "net": found[0], "complement": found[1]} for low, high, found in cover],

@@ -13,7 +13,9 @@ set scale [$block getDbUnitsPerMicron]
 # base cells locked
 remove_fillers
 set base_cells {}
+set base_names [dict create]
 foreach inst [$block getInsts] {
+  dict set base_names [$inst getName] 1
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend base_cells $inst
@@ -21,85 +23,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# edits by name, with the names written without escapes
-namespace eval eco {
-  variable insts [dict create]
-  variable nets [dict create]
-  variable added {}
-  variable touched [dict create]
-}
-
-foreach inst [$block getInsts] {
-  dict set eco::insts [string map {\\ ""} [$inst getName]] $inst
-}
-foreach net [$block getNets] {
-  dict set eco::nets [string map {\\ ""} [$net getName]] $net
-}
-
-proc eco::database_name { name } {
-  if { [string first "/" $name] >= 0 } {
-    return [string map {[ \\[ ] \\]} $name]
-  }
-  return $name
-}
-
-proc eco::net { name } {
-  variable nets
-  if { ![dict exists $nets $name] } {
-    error "eco: no net $name"
-  }
-  return [dict get $nets $name]
-}
-
-proc eco::new_net { name } {
-  variable nets
-  variable touched
-  set net [odb::dbNet_create [ord::get_db_block] [database_name $name]]
-  dict set nets $name $net
-  dict set touched $name 1
-}
-
-proc eco::new_cell { master_name name pins x y } {
-  variable insts
-  variable added
-  variable touched
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if { $master eq "NULL" } {
-    error "eco: no cell $master_name"
-  }
-  set inst [odb::dbInst_create $block $master [database_name $name]]
-  if { $inst eq "NULL" } {
-    error "eco: cannot create $name"
-  }
-  set scale [$block getDbUnitsPerMicron]
-  $inst setLocation [expr { round($x * $scale) }] [expr { round($y * $scale) }]
-  $inst setPlacementStatus PLACED
-  foreach {pin net_name} $pins {
-    set iterm [$inst findITerm $pin]
-    if { $iterm eq "NULL" } {
-      error "eco: $master_name has no pin $pin"
-    }
-    $iterm connect [net $net_name]
-    dict set touched $net_name 1
-  }
-  dict set insts $name $inst
-  lappend added $inst
-}
-
-proc eco::reconnect { cell pin net_name } {
-  variable insts
-  variable touched
-  set iterm [[dict get $insts $cell] findITerm $pin]
-  set old [$iterm getNet]
-  if { $old ne "NULL" } {
-    dict set touched [string map {\\ ""} [$old getName]] 1
-  }
-  $iterm disconnect
-  $iterm connect [net $net_name]
-  dict set touched $net_name 1
-}
-
+source $::env(HOOKS)/eco_edit.tcl
 source $::env(ECO_EDITS)
 global_connect
 utl::report "eco: [llength $eco::added] cells added by the patch"
@@ -152,14 +76,30 @@ foreach net [$block getNets] {
 check_placement -verbose
 global_route -end_incremental
 
-# Kept wires of changed nets came back as non-orthogonal segments
-# (DRT-1010) in the closure round, so every signal wire is removed and the
-# design is routed again from the global routes.
+# Only the nets that the round changed are routed again. The incremental
+# global route drops the wires of the nets it routed, and any other changed
+# net loses its wires here. The base cells are locked, so every kept wire
+# still ends on its pins. Routing every net again made the router break the
+# antenna rule on 27 base nets that had passed, and each diode counts as an
+# added cell.
+set rerouted 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+  if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set changed [dict exists $eco::touched [string map {\\ ""} [$net getName]]]
+  foreach iterm [$net getITerms] {
+    if { ![dict exists $base_names [[$iterm getInst] getName]] } {
+      set changed 1
+      break
+    }
+  }
+  if { $changed } {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
+utl::report "eco: wires of $rerouted nets removed"
 
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
