@@ -70,14 +70,17 @@ RTL patch, the netlist patch and the specification name this one register.
 Netlist patch
 ~~~~~~~~~~~~~
 
-The base synthesis keeps one net for ``node_right[n]`` ahead of its buffer
-tree. Every net of the database that equals ``node_right[n]`` or its
-complement and is not driven from another such net (a clone made by repair,
-or a complement that synthesis built apart) is a rectification point, found by
-function since repair renamed some of them. At each, a new gate takes the
-driver's output and all the net's loads move to the new gate, which gives the
-new function or its complement. The patch lists the nets it changed at each
-node.
+The base synthesis builds each node's selects from ``node_right[n]`` or from
+its compare term ``not valid_l or S_r > S_l``, which the right child's valid
+then gates (node 4 feeds its sum and offset selects so). Every net of the
+database that equals either function or its complement and is not driven from
+another such net is a rectification point, found by function since repair
+renamed some of them. At each, the driver keeps its place and drives a new
+net, and an ``or2_4`` (an ``and2b_4`` for a complement) takes the old net with
+all its loads and adds the tie term. The base drove these nets with
+``nand2_2`` cells, and a trial round with the mapped patch's own small gates
+there left 4.85 ns of slew on the selects. In the closed base each node has
+one such point, the compare term.
 
 ===========  ===================================  =============================
 node         nearer depends on                    terms
@@ -102,10 +105,16 @@ part                                   cells (estimate)
 =====================================  ==================
 equality, 7 nodes                      about 110
 nearer, 7 nodes                        25 to 35
-final AND-OR at 7 nodes                7
-buffers on ``previous`` (1.5 mm)       about 10
+final OR at 7 nodes                    7
+buffers on ``previous``                4, beside their
+                                       registers
 total ECO 1                            150 to 165
 =====================================  ==================
+
+A range term is reused only from a gate of drive 2 or more, or from a weaker
+gate within 80 um of the node, because a trial round that loaded a
+``nor4b_1`` from 106 um away left its net 0.2 ns over the slew limit, and the
+base nets take no repair in the round.
 
 Placement
 ~~~~~~~~~
@@ -222,12 +231,15 @@ step and restarts from the step whose inputs changed:
    at ff), route and save;
 3. apply ECO 2's patch on that database the same way, route and save.
 
-Routing follows the closure round, because removing only the wires of the
-changed nets stopped closure-3 and closure-4 on DRT-1010: after an
-incremental global route every signal wire is removed, and the design is
-routed again in full with the clock wires kept, followed by antenna repair (up
-to three rounds, with repeaters placed so that long runs hang on a driver
-output), fill and the GDS. Every path is then timed again.
+Only the changed nets are routed again: the incremental global route drops
+their wires, and the detailed router routes them around the kept wires of the
+base, followed by antenna repair (up to three rounds), fill and the GDS.
+Every path is then timed again. The closure round's method of routing every
+net again was tried first. It took 31 minutes of detailed routing and broke
+the antenna rule on 25 nets, nearly all of them base nets that had passed,
+which took 51 diodes. The
+DRT-1010 that stopped closure-3 and closure-4 with kept wires came from base
+cells that the closure round moved, and the ECO round moves none.
 
 The database after step 2 is kept for the proof of ECO 1 alone. A database of
 ECO 2 alone is not kept.

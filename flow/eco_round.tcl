@@ -80,8 +80,7 @@ global_route -end_incremental
 # global route drops the wires of the nets it routed, and any other changed
 # net loses its wires here. The base cells are locked, so every kept wire
 # still ends on its pins. Routing every net again made the router break the
-# antenna rule on 27 base nets that had passed, and each diode counts as an
-# added cell.
+# antenna rule on 25 nets, nearly all of them base nets that had passed.
 set rerouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
