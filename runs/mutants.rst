@@ -45,7 +45,7 @@ run. The two runs that changed (``test=cases`` and ``test=reset_core``) were
 also run on clean-3's synthesized and routed netlists with the sign-off's
 gate-level build, from all ones and from three random starts each, and
 passed all 16. ``signoff run`` itself was not run, and the sign-off's own
-count is still to come.
+count came later from clean-4 (below).
 
 Attempt 1: clock gates and scan_en (survivor 1)
 -----------------------------------------------
@@ -200,6 +200,10 @@ Result
    * - mutants-own-2, own runs on clean-3's mutated design
      - commit 07a3e9d
      - 25 of 30
+     - 18 of 20
+   * - clean-4 sign-off (runs/signoff_clean.rst)
+     - commit d0dc233
+     - 25 of 30, the same five survivors
      - 18 of 20
 
 No new test showed a fault in the design. The five survivors stay unreachable

@@ -15,3 +15,4 @@ closure-3,2026-12-25,664362d,closure round on route-4 (not kept),+0.519 (flow),0
 closure-4,2026-12-25,a147b42,closure round on route-4,+0.643,0,+0.070,0,,,closure.rst
 clean-1,2026-12-25,664362d then 447d5bd,make signoff from a clean checkout: sign-off FAIL on a stale pending row (electrical passed),+0.516,0,+0.101,0,0,701953,signoff_clean.rst
 clean-3,2026-12-25,447d5bd (pending from c63aecd),make signoff from a clean checkout: SIGNOFF OPEN (28 passed; mutants open),+0.516,0,+0.101,0,0,701953,signoff_clean.rst
+clean-4,2026-12-25,8149bd4 then d0dc233,make signoff from a clean checkout: SIGNOFF OPEN (28 passed; mutants open),+0.516,0,+0.101,0,0,701953,signoff_clean.rst

@@ -7,6 +7,58 @@ the scan shift simulation, and then ``signoff run signoff/ixia_sfp.toml -j 6
 --record``. It ran in a fresh clone of the repository with an empty
 ``build/``.
 
+clean-4
+-------
+
+A fresh clone at commit 8149bd4, which hashes the stage inputs by relative
+name, ran ``make signoff NUM_CORES=8`` with an empty ``HOME`` in one
+invocation (2 hours 7 minutes) and ended ``SIGNOFF OPEN`` with 28 checks
+passed and mutants open. The same clone was then brought to commit d0dc233,
+whose bench adds the cycle-exact frame end and reset tests of
+runs/mutants.rst and whose sign-off configuration takes its shared part from
+``signoff/ixia_sfp.common.toml``. ``make signoff`` again found every stage's
+inputs unchanged by content, so the closed database is the one built from
+the clean checkout, and the own checks and the sign-off ran again in 26
+minutes:
+
+.. code-block:: text
+
+   XPROP PASS
+   check_floorplan: all targets met
+   SCAN PASS
+   OPEN  mutants      1 of 2 items passed, 991 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN ixia_sfp (not signed off): 28 passed; open: mutants;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+The goals include the outline's die area (4,969,748 um2 against at most
+4,970,000). Every figure equals clean-3's, and the recorded
+``runs/signoff.csv`` is unchanged by the run. The mutants check still
+catches 25 of 30 with the new tests, as the record of the three attempts
+found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - synthesis
+     - 61
+   * - floorplan
+     - 58
+   * - placement
+     - 466
+   * - clock tree
+     - 161
+   * - routing
+     - 3,018
+   * - final report and GDS
+     - 245
+   * - closure round, with its report and GDS
+     - 2,139
+   * - four-state check, floorplan check, scan simulation, sign-off
+     - 1,537 (second invocation)
+
 clean-3
 -------
 

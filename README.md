@@ -10,24 +10,29 @@ on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells and full
-scan. It is **not signed off**: the last sign-off run, `make signoff` in one
-invocation from a clean checkout (clean-3 in runs/signoff_clean.rst, commit
-447d5bd), ends `SIGNOFF OPEN` with 28 checks passed and one open, mutants (25
-of 30 against a bar of 26). Setup and hold in both modes at every corner,
-slew and capacitance, equivalence, the RTL comparison, gate-level
-simulation, crossings, routing, antenna, DRC, LVS, power and IR drop pass.
+scan. The base revision is **not signed off**: the last sign-off run
+(clean-4 in runs/signoff_clean.rst, the closed database built by `make
+signoff` from a clean checkout at commit 8149bd4 and judged at commit
+d0dc233, whose changes leave every stage input unchanged by content) ends
+`SIGNOFF OPEN` with 28 checks passed and one open, mutants (25 of 30 against
+a bar of 26). Three attempts at better tests (runs/mutants.rst) caught none
+of the five survivors, each of which no input sequence at the ports can show.
+Setup and hold in both modes at every corner, slew and capacitance,
+equivalence, the RTL comparison, gate-level simulation, crossings, routing,
+antenna, DRC, LVS, power, IR drop and the outline's die area pass.
 
 ![routed design](runs/6_final.png)
 
-The picture shows the closed design of clean-1 and clean-3: the FIFO and banks
+The picture shows the closed design of clean-1, clean-3 and clean-4: the FIFO and banks
 0 to 3 in the north row, banks 4 to 7 in the south row, the cells of the
 photon path in the central channel (clock buffers in yellow), inputs and the
 ring on the west edge and outputs on the east edge.
 
 ## Targets
 
-Figures are from the sign-off run of clean-3 (commit 447d5bd,
-runs/signoff.csv and runs/signoff_clean.rst); clean-1 gave the same.
+Figures are from the sign-off run of clean-4 (commit d0dc233,
+runs/signoff.csv and runs/signoff_clean.rst); clean-1 and clean-3 gave the
+same.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -42,17 +47,20 @@ runs/signoff.csv and runs/signoff_clean.rst); clean-1 gave the same.
 | outline | about 3:2, 48% | core 2,719.06 x 1,792.48 um (1.52), 47.9% at the floorplan, 50.7% final | met |
 | pins | inputs and ring west, outputs east | `check-floorplan` | met |
 | layers | signals on met1 to met4 | no signal wire on met5 | met |
-| static IR drop | 3% per rail, 3 mW per SRAM | 0.033% (fed over every met5 pin) | met |
+| static IR drop | 3% per rail, 3 mW per SRAM | 0.033% (fed over every met5 pin, 6.09 mW per SRAM) | met |
 | power | | 96.9 mW on the sustained workload (estimate) | |
+| outline goal | die at most 4,970,000 um2 | 4,969,748 um2 | met |
 | routing, DRC, LVS, antenna | clean | 0 router and 0 DRC violations, LVS and antenna pass | met |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over, both modes, every corner | met |
 | coverage | 90% of lines and branches | 99.7% and 99.2% | met |
-| mutants | 26 of 30 | 25 of 30, five traced as unobservable | open |
+| mutants | 26 of 30 | 25 of 30 after three attempts; no port can show the five survivors | open |
 | cells | planned 80,145 synthesized at the frozen RTL (about 38,000 area-mapped) | 80,145 synthesized, 40,859 area-mapped (runs/sizing.rst) | met |
 | clock structure | tree builder's tree from the west pin, SRAM clock pins on their banks' leaves | as specified, latency 4.23 ns, skew 0.64 ns | met |
 
 SRAM timing and power rest on its typical Liberty view, derated by 10% for
-timing, and are estimates.
+timing, and are estimates. Sign-off adds the specification's 3 mW per SRAM to
+the 3.09 mW that the view gives each macro on the workload, so 27 mW of the
+96.9 mW and of the IR drop's load is that allowance (runs/ir_sram.rst).
 
 ## RTL freeze
 
@@ -85,8 +93,15 @@ Closed:
 - RTL freeze with the outline
 
 Open:
-- mutants: 25 of 30 caught against a bar of 26, listed in `signoff/pending`
-- both ECOs
+- mutants: 25 of 30 caught against a bar of 26 after three attempts at
+  better tests, listed in `signoff/pending` with what limits it
+- the ECO revision (below)
+- stacked copies: the die height (1,814.24 um), fixed at RTL freeze, is not
+  a multiple of the chip grid's 40 um strap pitch. Copies that abut north to
+  south keep the grid only in pairs, an MX copy below an R0 copy (the
+  hand-off LEF now allows the flip), and the pairs need a gap between them,
+  where the requirements have every copy abut its neighbours; see the
+  integration notes
 
 ## Use
 
