@@ -33,7 +33,8 @@ Outline
    * - core
      - (10.12, 10.88) to (2,729.18, 1,803.36) um
    * - orientation
-     - R0. The abstract states no ``SYMMETRY``.
+     - R0. The abstract states ``SYMMETRY X Y``, so a copy may be flipped
+       for stacking (below).
    * - obstruction
      - li1 to met5 and both wells over the whole width, from y = 10.64 to
        1,803.60 um
@@ -137,9 +138,11 @@ grid only at certain heights. In R0 the block's ``VSS`` straps lie at
 multiples of 40 um from its origin, so the origin must sit on a ``VSS`` centre
 line of the chip grid. Two copies stacked in R0 therefore stand 1,840 um
 apart, 25.76 um more than the die height. A copy flipped about the x axis
-(``MX``, which needs ``SYMMETRY X`` in the abstract) keeps the grid with its
+(``MX``, which the abstract's ``SYMMETRY X Y`` allows) keeps the grid with its
 origin 25.76 um above that phase, so an ``MX`` copy below an R0 copy abuts it
-exactly. ``MY`` and ``R180`` swap the west and east edges and do not fit the
+exactly. A further copy that abuts such a pair is off the grid again, so six
+copies that all abut cannot all keep it, and the pairs need a gap between
+them. ``MY`` and ``R180`` swap the west and east edges and do not fit the
 neighbours.
 
 On the sustained workload one copy draws 53.8 mA from ``VDD`` (96.9 mW at
