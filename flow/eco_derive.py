@@ -526,9 +526,15 @@ def eco2(netlist, simulator, places, patch, args, names):
         before = len(patch.cells)
         patch.instantiate(mapped, bindings, near, f"bank{lane}")
         flop(netlist, patch, "sky130_fd_sc_hd__sdfrtp_1", event, photon, event_d, event_q, near)
-        events.append(event_q)
+
+        # The event runs up to 2.7 mm to the flag, and its register's output
+        # also feeds the next register of the chain, which repair may not
+        # touch, so a buffer of its own drives the long net.
+        event_far = patch.net(f"eco2_event_far_{lane}")
+        patch.cell("sky130_fd_sc_hd__buf_4", f"eco2_event_buffer_{lane}", {"A": event_q, "X": event_far}, near)
+        events.append(event_far)
         report["banks"][lane] = {"saturated": found[0], "complement": found[1],
-                                 "cells": len(patch.cells) - before + 1}
+                                 "cells": len(patch.cells) - before}
 
     # flag and its snapshot bit beside the status snapshot
     hold_last = register(r"ring/status_hold\[28\]\$\S*")

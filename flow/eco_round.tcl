@@ -60,7 +60,10 @@ utl::report "eco: $open_nets nets open to repair"
 # The new nets have no extracted parasitics, so repair reads every net from
 # placement.
 estimate_parasitics -placement
-repair_design -slew_margin 25 -cap_margin 25 -verbose
+# Repeaters split the patch's long nets (the previous choice's bits, 1.5 mm,
+# and the saturation events, up to 2.7 mm), which without them took up to 53
+# antenna diodes in a round and still broke the rule on one net.
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 600 -verbose
 repair_timing -setup -verbose -setup_margin 0.2
 repair_timing -hold -verbose -hold_margin 0.05
 
