@@ -171,9 +171,16 @@ flag                         scan flip-flop with reset, D =       2 to 3
 ``shift[P+109]``             its D gains (``load_status`` and     1
                              the new bit), the base's D being 0
                              while ``load_status`` is 1
+event buffers                a ``buf_4`` beside each event        8
+                             register drives its long net
 repeaters on the event nets  from repair (up to 2.7 mm)           10 to 25
 total ECO 2                                                       35 to 90
 ===========================  ===================================  =========
+
+Each event register also feeds the next register of its chain, which the
+round holds, so a buffer of the patch drives the event's long net and repair
+can split it (in eco-1 the event nets, left unbuffered, had 6.8 ns of slew).
+Repair splits every net of the patch at 600 um.
 
 ``saturated`` (the bank's count equal to 65,535) is the select of the
 bank's saturating increment and is reused where a net of the database
@@ -184,17 +191,13 @@ status field.
 
 Ten flip-flops are added:
 
-==================================  ============  ==========================
-register                            clock leaf    chain position
-==================================  ============  ==========================
-``lane[k].bank/sat_event``          that of the   ahead of the bank's
-                                    bank's        ``photon_2``
-                                    ``photon_2``
-``ring/saturation_flag``            that of       ahead of
-                                    ``ring/       ``ring/status_hold[28]``
-                                    status_hold`` 
-``ring/status_hold[29]``            the same      ahead of the flag
-==================================  ============  ==========================
+===========================  ===============================  ===========================
+register                     clock leaf                       chain position
+===========================  ===============================  ===========================
+``lane[k].bank/sat_event``   that of the bank's ``photon_2``  ahead of ``photon_2``
+``ring/saturation_flag``     that of ``status_hold[28]``      ahead of ``status_hold[29]``
+``ring/status_hold[29]``     that of ``status_hold[28]``      ahead of ``status_hold[28]``
+===========================  ===============================  ===========================
 
 The final names follow the patched RTL's synthesis, and the register names of
 the database match them, which the equivalence proof needs.
