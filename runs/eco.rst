@@ -113,6 +113,14 @@ patch 1, and the final database against the RTL with both patches:
    FAIL  mutants      1 of 2 items passed, 696 s
            fail all: 83.333 % (at least 85), 25 of 30 caught
 
+The run ended ``SIGNOFF FAIL ixia_sfp_eco (not signed off): 28 passed;
+failed: mutants, electrical`` in 26 minutes. Routing, DRC, LVS, antenna, the
+RTL comparison, gate-level simulation, crossings, clocks, power and IR drop
+passed. Its figures: ``eco_cells`` (cells added and moved against the base)
+217 of at most 300, setup +0.517 ns, hold +0.104 ns, 96.97 mW, 80,208
+synthesized cells. Sign-off does not count the 103 antenna diodes among the
+added cells.
+
 Cause of the electrical miss: each event register's output also feeds the
 SCD pin of the bank register that follows it in the chain. The round lets
 repair touch only nets whose every pin belongs to the patch, so the 2.7 mm

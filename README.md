@@ -118,13 +118,24 @@ four-state check, the flow through placement with its checks, and
 `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(GDS), `closure` (the repair round on the routed database), `handoff`,
-`report-place`, `report-units`, `scan-sim`, `picture STAGE=...`, and `make
-signoff`, which builds to GDS and runs the full sign-off and the project's own
+(GDS), `closure` (the repair round on the routed database), `report-place`,
+`report-units`, `scan-sim`, `picture STAGE=...`, and `make signoff`, which
+builds the base to GDS and runs its full sign-off and the project's own
 checks. Build results go to `build/`; a stage runs again only when the content
 of its inputs changes. From a clean checkout `make signoff NUM_CORES=8` took 2
-hours 4 minutes (clean-3): 62 minutes to GDS, 37 for the closure round and 25
+hours 7 minutes (clean-4): 67 minutes to GDS, 36 for the closure round and 25
 for the checks and sign-off.
+
+The ECO revision is built beside the base:
+
+| target | what it does |
+|---|---|
+| `make eco-rtl` | applies the patches in `eco/` to copies of `rtl/` and `tb/` under `build/eco/` (ECO 1 alone in `rtl1`, both in `rtl`) |
+| `make eco-bench` | runs the patched bench on both patched RTLs |
+| `make eco-synth` | synthesizes both patched RTLs with the flow's script |
+| `make eco` | `eco1` and `eco2`: each ECO derived, placed, repaired and routed on the database before it (`flow/eco_derive.py`, `flow/eco_round.tcl`) |
+| `make signoff-eco` | ECO 1's proof, the ECO revision's sign-off (`signoff/ixia_sfp_eco.toml`) and its scan shift simulation |
+| `make handoff` | the views of both revisions, `handoff/` and `handoff_eco/`: GDS, LEF, Liberty at ss, tt and ff (a session each, without port drivers), netlist, SPEF and the resolved SDC of both modes |
 
 ## Layout of the repository
 
