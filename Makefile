@@ -123,7 +123,7 @@ report-place:
 SIGNOFF_CONFIG := signoff/ixia_sfp.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: bench xprop early test signoff picture
+.PHONY: bench xprop early test signoff signoff-base picture
 
 bench:
 	@mkdir -p build
@@ -148,7 +148,10 @@ early: place
 
 test: bench xprop ci-flow early
 
-signoff: closure xprop check-floorplan scan-sim
+# both revisions: the base, then the ECO revision on the base's closed database
+signoff: signoff-base signoff-eco
+
+signoff-base: closure xprop check-floorplan scan-sim
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee build/signoff.log
 	@tail -n 1 build/signoff.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
 

@@ -119,12 +119,13 @@ four-state check, the flow through placement with its checks, and
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (GDS), `closure` (the repair round on the routed database), `report-place`,
-`report-units`, `scan-sim`, `picture STAGE=...`, and `make signoff`, which
+`report-units`, `scan-sim`, `picture STAGE=...`, `make signoff-base`, which
 builds the base to GDS and runs its full sign-off and the project's own
-checks. Build results go to `build/`; a stage runs again only when the content
-of its inputs changes. From a clean checkout `make signoff NUM_CORES=8` took 2
-hours 7 minutes (clean-4): 67 minutes to GDS, 36 for the closure round and 25
-for the checks and sign-off.
+checks, and `make signoff`, which does that and `make signoff-eco` (below).
+Build results go to `build/`; a stage runs again only when the content of its
+inputs changes. From a clean checkout the base's sign-off took 2 hours 7
+minutes on 8 threads (clean-4, before `signoff-base` was split out): 67
+minutes to GDS, 36 for the closure round and 25 for the checks and sign-off.
 
 The ECO revision is built beside the base:
 
