@@ -523,16 +523,17 @@ the closed database. The physical side is given in *Ixia-SFP ECO revision*.
        for the next snapshot, and a core reset clears the flag.
    * - new registers
      - ``lane[k].bank/sat_event`` in each of the 8 banks,
-       ``ring/saturation_flag`` and its snapshot bit ``ring/status_hold[29]``
-       (planned names), 10 scan flip-flops on ``clk`` that lengthen chains 0
-       to 7 by 10 in all
+       ``ring/saturation_flag`` and its snapshot bit ``ring/status_hold[29]``,
+       10 scan flip-flops on ``clk``. Chain 0 grows by 6 to 1,271 flip-flops
+       and chain 7 by 4 to 1,270 (scan shift simulation of eco-1, runs/eco.rst)
    * - cross-slope selector
      - on equal window sums the slope nearest the previous choice wins, and
        on equal distance the lower index. The previous choice is the slope of
        the last frame that found a surface, 0 after a core reset.
    * - views
-     - to be written again from the ECO database. Timing and power change,
-       the pins and outline of the abstract do not.
+     - ``make handoff`` writes them from the ECO database to
+       ``build/ixia_sfp/handoff_eco/``. Timing and power change, the pins and
+       outline of the abstract do not.
 
 A ring reset during a capture can leave a snapshot unread, and a flag that it
 took is then lost. The engineering model ships without the saturation flag,
