@@ -134,3 +134,115 @@ The mutants of the ECO revision are the base's five survivors, unchanged by
 the patches; every drawn mutant of the patched logic (``sat_event``,
 ``saturation_flag``, ``sat_events``, a node's ``nearer``) was caught. They are
 listed as ``ixia_sfp_eco:mutants`` in ``signoff/pending``.
+
+Second ECO round, eco-2 (clean-5)
+---------------------------------
+
+clean-5 is a clone at commit 56e4212 whose build folder is a copy of
+clean-4's, so its closed base is the one that clean-4 built from a clean
+checkout; ``make`` found every base stage unchanged by content and built the
+ECOs again with the event buffers and 600 um repeaters. ``make eco
+NUM_CORES=6`` took 66 minutes: ECO 1's round 2,659 s, ECO 2's 1,152 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1
+     - ECO 2
+   * - patch cells
+     - 190 (as in eco-1)
+     - 31 (23 as before and 8 event buffers)
+   * - repair
+     - 12 repeaters on the 4 nets of ``previous``, 4 cells resized
+     - 21 repeaters on the 8 event nets, 5 cells resized
+   * - antenna diodes
+     - 8, then none (two rounds)
+     - 4, then none (two rounds)
+   * - slew, capacitance and fanout misses in the round's own report
+     - none
+     - none
+
+Compare tree stages at ss (``make report-units UNITS_STAGE=6_final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base
+     - after ECO 1
+     - after ECO 2
+   * - level 1 (nodes 4 to 7)
+     - +3.163 ns
+     - +2.296 ns
+     - +2.298 ns
+   * - level 2 (nodes 2, 3)
+     - +4.602 ns
+     - +3.130 ns
+     - +3.130 ns
+   * - root
+     - +5.231 ns
+     - +4.557 ns
+     - +4.557 ns
+
+The scan shift simulation of the ECO database passed all nine chains (10,625
+flip-flops; chains 0 and 7 hold 1,271 and 1,270). ``make handoff-eco`` wrote
+the ECO revision's views in 58 s (slack in the Liberty sessions: ss +0.820 /
++0.491 ns, tt +3.008 / +0.207 ns, ff +4.142 / +0.095 ns, setup / hold, with
+the views' own constraints and without port drivers), and ``make
+handoff-base`` the base's with the new ``SYMMETRY`` line in 54 s.
+
+``make signoff-eco NUM_CORES=8 SIGNOFF_CORES=8`` then ran in clean-5 (27
+minutes). Both proofs passed, ECO 1's database against the RTL with patch 1
+and the final database against the RTL with both patches, and every check
+but mutants passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 30 s        (revision 1)
+   PASS  equiv        6 of 6 items passed, 162 s       (revision 2)
+   PASS  electrical   19 of 19 items passed, 277 s
+   PASS  slack        45 of 45 items passed, 279 s
+   PASS  frozen       6 of 6 items passed, 286 s
+   FAIL  mutants      1 of 2 items passed, 709 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  lvs          10 of 10 items passed, 910 s
+   PASS  drc          3 of 3 items passed, 1474 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL ixia_sfp_eco (not signed off): 29 passed; failed: mutants;
+   not applicable: rebuilt, levels, faults, record
+
+The run started at commit 56e4212, before the row ``ixia_sfp_eco:mutants``
+was added to ``signoff/pending`` (commit e9c2e76), so its one miss reads as a
+failure and not as an open item. Its figures are recorded in
+``runs/signoff.csv``: ``eco_cells`` 254 (of at most 300), setup +0.521 ns,
+hold +0.104 ns, 96.97 mW on the workload, 80,208 synthesized cells,
+2,925,000 um of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1
+     - ECO 2
+     - both
+   * - patch cells
+     - 190
+     - 31
+     - 221
+   * - repeaters
+     - 12
+     - 21
+     - 33
+   * - cells added or moved (sign-off's ``eco_cells``)
+     -
+     -
+     - 254
+   * - antenna diodes, not counted by sign-off
+     - 8
+     - 4
+     - 12
+
+Not done: ``make signoff`` has not rebuilt both revisions from one clean
+checkout, ``signoff run --release`` has not been run, and the four-state
+check (``make xprop``) runs on the base RTL only.

@@ -16,3 +16,5 @@ closure-4,2026-12-25,a147b42,closure round on route-4,+0.643,0,+0.070,0,,,closur
 clean-1,2026-12-25,664362d then 447d5bd,make signoff from a clean checkout: sign-off FAIL on a stale pending row (electrical passed),+0.516,0,+0.101,0,0,701953,signoff_clean.rst
 clean-3,2026-12-25,447d5bd (pending from c63aecd),make signoff from a clean checkout: SIGNOFF OPEN (28 passed; mutants open),+0.516,0,+0.101,0,0,701953,signoff_clean.rst
 clean-4,2026-12-25,8149bd4 then d0dc233,make signoff from a clean checkout: SIGNOFF OPEN (28 passed; mutants open),+0.516,0,+0.101,0,0,701953,signoff_clean.rst
+eco-1,2026-12-26,d0dc233,make eco and make signoff-eco on clean-4's closed base: SIGNOFF FAIL (mutants; electrical on the unbuffered event nets),+0.517,0,+0.104,,0,704033,eco.rst
+eco-2,2026-12-26,56e4212,make eco and make signoff-eco on clean-4's closed base: SIGNOFF FAIL on mutants alone (29 passed; row not yet pending),+0.521,0,+0.104,,0,704493,eco.rst

@@ -74,6 +74,26 @@ with scan twins) and macro area (1,716,413 um2) at 48%:
 | core | 2,719.06 um | 1,792.48 um | 4.874 mm2 |
 | die | 2,739.30 um | 1,814.24 um | 4.970 mm2 |
 
+## ECO revision
+
+Both ECOs of the specification's ECO provisions, the cross-slope tie-break
+(ECO 1) and the sticky saturation flag (ECO 2), are built by `make eco` on
+the base's closed database, with their RTL and bench patches in `eco/`
+(doc/eco.rst, runs/eco.rst). Figures are from eco-2 (clean-5, commit 56e4212,
+on the closed base that clean-4 built from a clean checkout).
+
+| target | specification | measured | status |
+|---|---|---|---|
+| ECO 1 proved against its patched RTL | equivalence | database after ECO 1 against the synthesis of the RTL with patch 1: pass | met |
+| ECO 2 proved against both patches | equivalence | final database against the synthesis of the RTL with both patches: pass | met |
+| cells added or moved | at most 300 | 254 (sign-off's `eco_cells`: 221 patch cells and 33 repeaters; the 12 antenna diodes are not counted) | met |
+| clock tree, ports, pins, pin order, outline | frozen | sign-off's comparison with the base: pass | met |
+| compare tree stages at ss | base 3.16 / 4.60 / 5.23 ns | +2.298 / +3.130 / +4.557 ns | met |
+| new flip-flops | on existing leaves and chains | 10 on their neighbours' leaves, chains 0 and 7 at 1,271 and 1,270; scan shift passes | met |
+| patched bench | every run passes | 12 runs pass on both patched RTLs | met |
+| setup, hold | as the base | +0.521 ns at ss, +0.104 ns at ff | met |
+| sign-off | SIGNOFF PASS | 29 checks pass; mutants 25 of 30, the base's five survivors (listed in `signoff/pending`) | open |
+
 ## Status
 
 Closed:
@@ -88,14 +108,28 @@ Closed:
   SRAM write pins and clears antennas
 - `make signoff` from a clean checkout, with the scan shift simulation through
   all nine chains of the closed database (runs/signoff_clean.rst)
-- hand-off views: `make handoff` writes GDS, LEF, Liberty at ss, tt and ff (a
-  session each), netlist, SPEF and the resolved SDC of both modes
+- hand-off views of both revisions: `make handoff` writes GDS, LEF (which
+  allows flipping), Liberty at ss, tt and ff (a session each), netlist, SPEF
+  and the resolved SDC of both modes (written in clean-5)
 - RTL freeze with the outline
+- the ECO design (doc/eco.rst), reviewed once with 16 findings taken into it
+  (doc/design_review.rst, findings 19 to 34)
+- ECO patches of RTL and bench (`eco/`), the reference model's two options
+  and the generated ECO cases (tests/cases/eco/), the patched bench passing on
+  both patched RTLs (`make eco-bench`)
+- the ECO round (`make eco`) with each ECO proved against its patched RTL and
+  the ECO revision passing every sign-off check but mutants (runs/eco.rst)
+- integration notes for the chip team (doc/integration.rst) with one own
+  static IR estimate at the SRAMs' workload power (runs/ir_sram.rst)
 
 Open:
 - mutants: 25 of 30 caught against a bar of 26 after three attempts at
-  better tests, listed in `signoff/pending` with what limits it
-- the ECO revision (below)
+  better tests, listed in `signoff/pending` with what limits it, in both
+  revisions
+- the ECO revision is not signed off on the same mutants; every other check
+  passes (runs/eco.rst). Release 1.0 is not made: `make signoff` has not yet
+  rebuilt both revisions from one clean checkout, and `signoff run
+  --release` has not been run
 - stacked copies: the die height (1,814.24 um), fixed at RTL freeze, is not
   a multiple of the chip grid's 40 um strap pitch. Copies that abut north to
   south keep the grid only in pairs, an MX copy below an R0 copy (the
