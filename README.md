@@ -21,6 +21,12 @@ Setup and hold in both modes at every corner, slew and capacitance,
 equivalence, the RTL comparison, gate-level simulation, crossings, routing,
 antenna, DRC, LVS, power, IR drop and the outline's die area pass.
 
+The ECO revision adds the cross-slope tie-break and the sticky saturation
+flag on the closed database (254 cells added). Each ECO is proved against its
+patched RTL, and the revision passes every sign-off check but mutants, the
+same five survivors (eco-2 in runs/eco.rst), so it is **not signed off**
+either. Release 1.0 is not made yet.
+
 ![routed design](runs/6_final.png)
 
 The picture shows the closed design of clean-1, clean-3 and clean-4: the FIFO and banks
