@@ -217,7 +217,7 @@ was added to ``signoff/pending`` (commit e9c2e76), so its one miss reads as a
 failure and not as an open item. ``signoff run signoff/ixia_sfp_eco.toml
 --only mutants`` in the same clone at commit 40d3693, with the row, found the
 same 25 of 30 and ended ``SIGNOFF PARTIAL ... open: mutants``. A whole run
-with the row has not been made. Its figures are recorded in
+with the row has not been made. The whole run's figures are recorded in
 ``runs/signoff.csv``: ``eco_cells`` 254 (of at most 300), setup +0.521 ns,
 hold +0.104 ns, 96.97 mW on the workload, 80,208 synthesized cells,
 2,925,000 um of wire.
