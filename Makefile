@@ -295,3 +295,21 @@ signoff-eco: eco2
 	@grep -q "^PASS  equiv" build/signoff_eco1.log
 	signoff run signoff/ixia_sfp_eco.toml -j $(SIGNOFF_CORES) --record 2>&1 | tee build/signoff_eco.log
 	@tail -n 1 build/signoff_eco.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
+
+# release: every check of each revision again with the release bars, under
+# which an open item fails; after make signoff, in folders of their own
+.PHONY: release release-base release-eco
+release: release-base release-eco
+
+release-base: closure xprop check-floorplan scan-sim
+	@mkdir -p build/signoff/release
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/release/ixia_sfp 2>&1 \
+	  | tee build/release_base.log
+	@tail -n 1 build/release_base.log | grep -q "^SIGNOFF PASS"
+
+release-eco: eco2
+	@mkdir -p build/signoff/release
+	python3 tests/scan/scan_sim.py --results $(ECO2_RESULTS) --build build/scan_eco
+	signoff run signoff/ixia_sfp_eco.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release/ixia_sfp_eco 2>&1 \
+	  | tee build/release_eco.log
+	@tail -n 1 build/release_eco.log | grep -q "^SIGNOFF PASS"

@@ -176,6 +176,7 @@ The ECO revision is built beside the base:
 | `make eco-synth` | synthesizes both patched RTLs with the flow's script |
 | `make eco` | `eco1` and `eco2`: each ECO derived, placed, repaired and routed on the database before it (`flow/eco_derive.py`, `flow/eco_round.tcl`) |
 | `make signoff-eco` | ECO 1's proof, the ECO revision's sign-off (`signoff/ixia_sfp_eco.toml`) and its scan shift simulation |
+| `make release` | after `make signoff`, every check of each revision again under the release bars (`signoff run --release`), in which an open item fails; `release-base` and `release-eco` run one revision each |
 | `make handoff` | the views of both revisions, `handoff/` and `handoff_eco/`: GDS, LEF, Liberty at ss, tt and ff (a session each, without port drivers), netlist, SPEF and the resolved SDC of both modes |
 
 ## Layout of the repository
