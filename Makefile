@@ -287,8 +287,13 @@ eco: eco2
 # sign-off of the ECO revision: ECO 1's database proved against the RTL with
 # patch 1, then every check on the database with both patches, with the scan
 # shift simulation of its chains
-.PHONY: signoff-eco
-signoff-eco: eco2
+# four-state check of the control outputs after reset on the RTL with both
+# patches; its readout of the ring shows the new status bit
+.PHONY: eco-xprop signoff-eco
+eco-xprop: eco-rtl
+	sh tests/xprop/run.sh $(abspath $(ECO_BUILD)/rtl) $(abspath $(ECO_BUILD)/xprop)
+
+signoff-eco: eco2 eco-xprop
 	python3 tests/scan/scan_sim.py --results $(ECO2_RESULTS) --build build/scan_eco
 	signoff run signoff/ixia_sfp_eco.toml -D revision=1 --only equiv -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ixia_sfp_eco1 2>&1 | tee build/signoff_eco1.log

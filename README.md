@@ -106,7 +106,9 @@ Closed:
 - specification, interface and review table (`doc/`)
 - reference model, generated cases and the self-checking bench: 12 runs pass
   in about 20 s, coverage 99.7% of lines and 99.2% of branches, in CI
-- four-state check of the control outputs after reset (`make xprop`)
+- four-state check of the control outputs after reset (`make xprop`), and
+  on the RTL with both ECO patches (`make eco-xprop`, part of
+  `make signoff-eco`), whose readout of the ring shows the new status bit
 - constraints for `func` and `shift`
 - flow to GDS with its floorplan, pin, grid and scan checks, the SRAM clock
   pins hung on their banks' leaves, and a scripted closure round on the routed
@@ -175,6 +177,7 @@ The ECO revision is built beside the base:
 | `make eco-bench` | runs the patched bench on both patched RTLs |
 | `make eco-synth` | synthesizes both patched RTLs with the flow's script |
 | `make eco` | `eco1` and `eco2`: each ECO derived, placed, repaired and routed on the database before it (`flow/eco_derive.py`, `flow/eco_round.tcl`) |
+| `make eco-xprop` | the four-state check on the RTL with both patches |
 | `make signoff-eco` | ECO 1's proof, the ECO revision's sign-off (`signoff/ixia_sfp_eco.toml`) and its scan shift simulation |
 | `make release` | after `make signoff`, every check of each revision again under the release bars (`signoff run --release`), in which an open item fails; `release-base` and `release-eco` run one revision each |
 | `make handoff` | the views of both revisions, `handoff/` and `handoff_eco/`: GDS, LEF, Liberty at ss, tt and ff (a session each, without port drivers), netlist, SPEF and the resolved SDC of both modes |
