@@ -146,7 +146,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) 2>&1 | tee build/early.log
 	@tail -n 1 build/early.log | grep -q "^SIGNOFF PARTIAL"
 
-test: bench xprop ci-flow early
+test: bench xprop eco-bench eco-xprop ci-flow early
 
 # both revisions: the base, then the ECO revision on the base's closed database
 signoff: signoff-base signoff-eco

@@ -156,8 +156,9 @@ Test command (what CI runs):
     make test
 
 It runs the bench with coverage and mutants through `signoff run --only`, the
-four-state check, the flow through placement with its checks, and
-`signoff run --early` on the placed database.
+four-state check, the patched bench and the four-state check on the RTL with
+both ECO patches, the flow through placement with its checks, and `signoff
+run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (GDS), `closure` (the repair round on the routed database), `report-place`,
