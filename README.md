@@ -149,7 +149,8 @@ Open:
 
 The project needs the installed `signoff` command (the sign-off tool),
 OpenROAD-flow-scripts at `$FLOW_HOME`, the sky130 PDK at `$PDK_ROOT`, Yosys
-with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3.
+with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 and GNU
+patch.
 
 Test command (what CI runs):
 
