@@ -18,3 +18,5 @@ clean-3,2026-12-25,447d5bd (pending from c63aecd),make signoff from a clean chec
 clean-4,2026-12-25,8149bd4 then d0dc233,make signoff from a clean checkout: SIGNOFF OPEN (28 passed; mutants open),+0.516,0,+0.101,0,0,701953,signoff_clean.rst
 eco-1,2026-12-26,d0dc233,make eco and make signoff-eco on clean-4's closed base: SIGNOFF FAIL (mutants; electrical on the unbuffered event nets),+0.517,0,+0.104,,0,704033,eco.rst
 eco-2,2026-12-26,56e4212,make eco and make signoff-eco on clean-4's closed base: SIGNOFF FAIL on mutants alone (29 passed; row not yet pending),+0.521,0,+0.104,,0,704493,eco.rst
+rel-1 base,2026-12-26,1547d90,release 1.0: make signoff-base and make release-base from a clean checkout: SIGNOFF OPEN (28 passed; mutants open); release bars FAIL on mutants alone,+0.516,0,+0.101,0,0,701953,release.rst
+rel-1 ECO,2026-12-26,1547d90,release 1.0: make signoff-eco and make release-eco in the same checkout: SIGNOFF OPEN (29 passed; mutants open); release bars FAIL on mutants alone,+0.521,0,+0.104,,0,704493,release.rst

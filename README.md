@@ -10,13 +10,13 @@ on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells and full
-scan. The base revision is **not signed off**: the last sign-off run
-(clean-4 in runs/signoff_clean.rst, the closed database built by `make
-signoff` from a clean checkout at commit 8149bd4 and judged at commit
-d0dc233, whose changes leave every stage input unchanged by content) ends
-`SIGNOFF OPEN` with 28 checks passed and one open, mutants (25 of 30 against
-a bar of 26). Three attempts at better tests (runs/mutants.rst) caught none
-of the five survivors, each of which no input sequence at the ports can show.
+scan. Release 1.0 is the run rel-1 (runs/release.rst): `make signoff` and
+`make release` rebuilt and judged both revisions from a clean checkout at
+commit 1547d90 in 4 hours 10 minutes. The base revision is **not signed
+off**. Its sign-off ends `SIGNOFF OPEN` with 28 checks passed and one open,
+mutants (25 of 30 against a bar of 26), and the release bars fail it on that
+check alone. Three attempts at better tests (runs/mutants.rst) caught none of
+the five survivors, each of which no input sequence at the ports can show.
 Setup and hold in both modes at every corner, slew and capacitance,
 equivalence, the RTL comparison, gate-level simulation, crossings, routing,
 antenna, DRC, LVS, power, IR drop and the outline's die area pass.
@@ -24,21 +24,21 @@ antenna, DRC, LVS, power, IR drop and the outline's die area pass.
 The ECO revision adds the cross-slope tie-break and the sticky saturation
 flag on the closed database (254 cells added). Each ECO is proved against its
 patched RTL, and the revision passes every sign-off check but mutants, the
-same five survivors (eco-2 in runs/eco.rst), so it is **not signed off**
-either. Release 1.0 is not made yet.
+same five survivors, so it is **not signed off** either and the release bars
+fail it on mutants alone.
 
 ![routed design](runs/6_final.png)
 
-The picture shows the closed design of clean-1, clean-3 and clean-4: the FIFO and banks
-0 to 3 in the north row, banks 4 to 7 in the south row, the cells of the
-photon path in the central channel (clock buffers in yellow), inputs and the
-ring on the west edge and outputs on the east edge.
+The picture shows the closed design of clean-1, clean-3, clean-4 and rel-1:
+the FIFO and banks 0 to 3 in the north row, banks 4 to 7 in the south row,
+the cells of the photon path in the central channel (clock buffers in
+yellow), inputs and the ring on the west edge and outputs on the east edge.
 
 ## Targets
 
-Figures are from the sign-off run of clean-4 (commit d0dc233,
-runs/signoff.csv and runs/signoff_clean.rst); clean-1 and clean-3 gave the
-same.
+Figures are from release 1.0, the sign-off run of rel-1 (commit 1547d90,
+runs/release.rst and runs/signoff.csv); clean-1, clean-3 and clean-4 gave
+the same.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -85,8 +85,9 @@ with scan twins) and macro area (1,716,413 um2) at 48%:
 Both ECOs of the specification's ECO provisions, the cross-slope tie-break
 (ECO 1) and the sticky saturation flag (ECO 2), are built by `make eco` on
 the base's closed database, with their RTL and bench patches in `eco/`
-(doc/eco.rst, runs/eco.rst). Figures are from eco-2 (clean-5, commit 56e4212,
-on the closed base that clean-4 built from a clean checkout).
+(doc/eco.rst, runs/eco.rst). Figures are from release 1.0, the run rel-1
+(commit 1547d90, runs/release.rst), which rebuilt the base and both ECOs
+from a clean checkout; eco-2 (commit 56e4212) gave the same.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -99,6 +100,7 @@ on the closed base that clean-4 built from a clean checkout).
 | patched bench | every run passes | 12 runs pass on both patched RTLs | met |
 | setup, hold | as the base | +0.521 ns at ss, +0.104 ns at ff | met |
 | sign-off | SIGNOFF PASS | 29 checks pass; mutants 25 of 30, the base's five survivors (listed in `signoff/pending`) | open |
+| release bars | SIGNOFF PASS | both revisions fail on mutants alone | open |
 
 ## Status
 
@@ -114,11 +116,13 @@ Closed:
   pins hung on their banks' leaves, and a scripted closure round on the routed
   database (`make closure`) that repairs slew and capacitance, buffers the far
   SRAM write pins and clears antennas
-- `make signoff` from a clean checkout, with the scan shift simulation through
-  all nine chains of the closed database (runs/signoff_clean.rst)
+- `make signoff` of both revisions from one clean checkout, with the scan
+  shift simulation through all nine chains of each closed database, and `make
+  release`, which runs the release bars (rel-1 in runs/release.rst; earlier
+  base runs in runs/signoff_clean.rst)
 - hand-off views of both revisions: `make handoff` writes GDS, LEF (which
   allows flipping), Liberty at ss, tt and ff (a session each), netlist, SPEF
-  and the resolved SDC of both modes (written in clean-5)
+  and the resolved SDC of both modes (written in clean-5 and in rel-1)
 - RTL freeze with the outline
 - the ECO design (doc/eco.rst), reviewed once with 16 findings taken into it
   (doc/design_review.rst, findings 19 to 34)
@@ -135,9 +139,9 @@ Open:
   better tests, listed in `signoff/pending` with what limits it, in both
   revisions
 - the ECO revision is not signed off on the same mutants; every other check
-  passes (runs/eco.rst). Release 1.0 is not made: `make signoff` has not yet
-  rebuilt both revisions from one clean checkout, and `signoff run
-  --release` has not been run
+  passes (runs/eco.rst, runs/release.rst). Release 1.0 (rel-1) is made from
+  one clean checkout with both revisions open on mutants, so `signoff run
+  --release` fails both on that check
 - stacked copies: the die height (1,814.24 um), fixed at RTL freeze, is not
   a multiple of the chip grid's 40 um strap pitch. Copies that abut north to
   south keep the grid only in pairs, an MX copy below an R0 copy (the
@@ -167,9 +171,11 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 builds the base to GDS and runs its full sign-off and the project's own
 checks, and `make signoff`, which does that and `make signoff-eco` (below).
 Build results go to `build/`; a stage runs again only when the content of its
-inputs changes. From a clean checkout the base's sign-off took 2 hours 7
-minutes on 8 threads (clean-4, before `signoff-base` was split out): 67
-minutes to GDS, 36 for the closure round and 25 for the checks and sign-off.
+inputs changes. From a clean checkout on 8 threads (rel-1), `make
+signoff-base` took 2 hours 13 minutes: 69 minutes to GDS, 39 for the closure
+round and 25 for the checks and sign-off. `make signoff-eco` then took 88
+minutes, 42 of them in ECO 1's round and 17 in ECO 2's, and each revision's
+`make release` 25 to 30 minutes.
 
 The ECO revision is built beside the base:
 
