@@ -647,7 +647,7 @@ def main():
         names = reference_names(args.reference)
         report = eco2(netlist, simulator, places, patch, args, names)
     report["cells_added"] = len(patch.cells)
-    report["farthest_reused_nets"] = sorted(set(PICKS), key=lambda item: -item[1])[:12]
+    report["farthest_reused_nets"] = sorted(set(PICKS), key=lambda item: (-item[1], item[0]))[:12]
     Path(args.edits).write_text("\n".join(patch.commands) + "\n")
     Path(args.report).write_text(json.dumps(report, indent=1) + "\n")
     print(f"eco {args.change}: {len(patch.cells)} cells added")

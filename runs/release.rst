@@ -136,6 +136,11 @@ Stage times
 Not done
 --------
 
-The report of ECO 1's round lists its farthest reused nets in an order that
-changes between runs where two nets lie at the same distance (249 um); the
-edits themselves were the same as eco-2's. No other check was left out.
+The report of ECO 1's round listed its farthest reused nets in an order that
+changed between runs where two nets lie at the same distance (249 um), since
+it came from Python's set order; the edits themselves were the same as
+eco-2's. A later commit sorts such nets by name. ``flow/eco_derive.py`` with
+that change was run alone on the clone's ECO 1 inputs with two hash seeds:
+both wrote the same report and edits identical to rel-1's. Being an input
+of both ECO rounds, the change makes ``make eco`` run them again in an
+existing build. No other check was left out.
