@@ -11,7 +11,10 @@ Function, formats and registers are specified in *Ixia-SFP interface*.
 Figures come from the closed database of run clean-3 (commit 447d5bd) and its
 sign-off (*Sign-off from a clean checkout*, clean-3), unless a row names
 another run. That sign-off ended ``SIGNOFF OPEN`` with one check open (mutants,
-25 of 30 caught against a bar of 26), so the block is not signed off. Every
+25 of 30 caught against a bar of 26), so the block is not signed off. Release
+1.0 (*Release 1.0*, rel-1, commit 1547d90) rebuilt the same database from a
+clean checkout, with every sign-off figure unchanged and the same check
+open. Every
 figure that rests on the SRAM's typical-only view is an estimate, and is
 marked so.
 
@@ -252,7 +255,8 @@ Hand-off views
 
 ``make handoff`` writes the views of the closed database to
 ``build/ixia_sfp/handoff/``. The set in use was written in the clean-3 clone
-from the database that sign-off read.
+from the database that sign-off read. Release 1.0 wrote both revisions' sets
+again in its own clone (``make handoff``).
 
 .. list-table::
    :header-rows: 1
