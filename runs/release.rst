@@ -106,6 +106,11 @@ four-state check on the RTL with both patches, which ``make signoff-eco``
 does not run at commit 1547d90, was run after the run in the same clone
 (``tests/xprop/run.sh`` on ``build/eco/rtl``) and passed.
 
+Both revisions' hand-off views were compared with those that clean-5 wrote
+from clean-4's base and eco-2's ECO databases: the LEF, the Liberty at ss and
+at ff, the ``func`` constraints and the netlist are the same byte for byte.
+The GDS, SPEF and tt Liberty were not compared.
+
 Stage times
 -----------
 
