@@ -246,6 +246,10 @@ hold +0.104 ns, 96.97 mW on the workload, 80,208 synthesized cells,
      - 4
      - 12
 
-Not done: ``make signoff`` has not rebuilt both revisions from one clean
-checkout, ``signoff run --release`` has not been run, and the four-state
-check (``make xprop``) runs on the base RTL only.
+Not done in eco-2: ``make signoff`` had not rebuilt both revisions from one
+clean checkout, ``signoff run --release`` had not been run, and the
+four-state check ran on the base RTL only. Release 1.0 (*Release 1.0*,
+rel-1) later did the first two and gave every figure above again. The
+four-state check on the RTL with both patches (``make eco-xprop``, now part
+of ``make signoff-eco``) passes, and fails as it should when the new flag's
+reset is removed.
