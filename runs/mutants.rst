@@ -219,3 +219,15 @@ each, with the machine shared). On the plain RTL build the twelve runs take
 12.0 s. The ``test=reset_core`` run grew from 20,545 to 64,248 cycles
 (watchdog raised from 50,000 to 120,000) and ``test=cases`` from 141,040 to
 147,120 cycles.
+
+Proof time
+----------
+
+The four survivors other than 1 are left undecided by sign-off's proof,
+whose ABC run stops at 20 s of CPU time (``prlimit --cpu=20`` in each
+``proofs/proofN.log.cmd``) with an empty log. A mutants-only run of a scratch
+configuration that added ``patience = 10`` to the base's, outside the
+repository, wrote the same limit into every proof and gave the same 25 of 30,
+so the setting does not reach the proofs and was not kept. Mutant 1's proof
+ends at once with a difference, since the clock gate's test pin is cut out
+as an output there.

@@ -148,6 +148,9 @@ Open:
   hand-off LEF now allows the flip), and the pairs need a gap between them,
   where the requirements have every copy abut its neighbours; see the
   integration notes
+- the routing, antenna and fill steps at the end of `flow/eco_round.tcl`
+  repeat those of `flow/eco_closure.tcl`; the base's scripts stay unchanged
+  after the ECO, so the two are not shared
 
 ## Use
 
