@@ -229,5 +229,5 @@ whose ABC run stops at 20 s of CPU time (``prlimit --cpu=20`` in each
 configuration that added ``patience = 10`` to the base's, outside the
 repository, wrote the same limit into every proof and gave the same 25 of 30,
 so the setting does not reach the proofs and was not kept. Mutant 1's proof
-ends at once with a difference, since the clock gate's test pin is cut out
-as an output there.
+ends at once with a difference (``SATISFIABLE`` in its log), whose cause in
+the proof's model was not traced.
