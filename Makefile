@@ -151,7 +151,7 @@ test: bench xprop eco-bench eco-xprop ci-flow early
 # both revisions: the base, then the ECO revision on the base's closed database
 signoff: signoff-base signoff-eco
 
-signoff-base: closure xprop check-floorplan scan-sim
+signoff-base: closure xprop check-floorplan scan-sim check-abutment-base
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee build/signoff.log
 	@tail -n 1 build/signoff.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
 
@@ -193,14 +193,13 @@ define handoff_views
 	cp $(WORK_HOME)/results/sky130hd/$(DESIGN)/$(1)/6_final.gds $(2)/$(DESIGN).gds
 	cp $(WORK_HOME)/results/sky130hd/$(DESIGN)/$(1)/6_final.v $(2)/$(DESIGN).v
 	cp $(WORK_HOME)/results/sky130hd/$(DESIGN)/$(1)/6_final.spef $(2)/$(DESIGN).spef
-	@# the block may be flipped about either axis to keep the chip grid over
-	@# copies stacked north to south
-	sed -i 's/^\(\s*\)CLASS BLOCK ;/&\n\1SYMMETRY X Y ;/' $(2)/$(DESIGN).lef
 	for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib); do \
 	  test -s $(2)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; \
 	done
-	grep -q "SYMMETRY X Y" $(2)/$(DESIGN).lef
+	@# no SYMMETRY statement: a flip about the x axis would put every block
+	@# strap off the chip's met5 grid, so each copy is placed R0
+	! grep -q "SYMMETRY" $(2)/$(DESIGN).lef
 	@ls -l $(2)
 endef
 
@@ -212,6 +211,19 @@ handoff-base: closure
 
 handoff-eco: eco2
 	$(call handoff_views,eco2,$(WORK_HOME)/handoff_eco)
+
+# six copies of each revision's abstract in one column at the die pitch, on
+# the chip's met5 grid with its strap in each copy's south margin
+.PHONY: check-abutment check-abutment-base check-abutment-eco
+check-abutment: check-abutment-base check-abutment-eco
+
+check-abutment-base: handoff-base
+	python3 flow/check_abutment.py $(WORK_HOME)/handoff/$(DESIGN).lef \
+	  --tech-lef "$$($(ORFS) -s print-TECH_LEF | sed 's/^TECH_LEF: //')"
+
+check-abutment-eco: handoff-eco
+	python3 flow/check_abutment.py $(WORK_HOME)/handoff_eco/$(DESIGN).lef \
+	  --tech-lef "$$($(ORFS) -s print-TECH_LEF | sed 's/^TECH_LEF: //')"
 
 include eco/eco.mk
 
@@ -293,7 +305,7 @@ eco: eco2
 eco-xprop: eco-rtl
 	sh tests/xprop/run.sh $(abspath $(ECO_BUILD)/rtl) $(abspath $(ECO_BUILD)/xprop)
 
-signoff-eco: eco2 eco-xprop
+signoff-eco: eco2 eco-xprop check-abutment-eco
 	python3 tests/scan/scan_sim.py --results $(ECO2_RESULTS) --build build/scan_eco
 	signoff run signoff/ixia_sfp_eco.toml -D revision=1 --only equiv -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ixia_sfp_eco1 2>&1 | tee build/signoff_eco1.log

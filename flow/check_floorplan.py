@@ -13,7 +13,9 @@ DOMAINS = [("clk", 8), ("ring_clk", 1)]
 ASPECT = (1.35, 1.75)
 UTILIZATION_TOLERANCE = 1.0
 TOP_EDGE_GRID = (6.9, 1.5)
-CHIP_GRID = (40.0, {"VDD": 20.0, "VSS": 0.0})
+CHIP_PITCH = 39.44
+CHIP_PHASE = {"VDD": 25.72, "VSS": 6.00}
+SRAM_SUPPLY = {"VDD": "vccd1", "VSS": "vssd1"}
 MEAN_HOP_LIMIT = 50.0
 
 failures = []
@@ -273,21 +275,105 @@ def check_pins(block):
         "/".join(sorted(PIN_LAYERS)), (": " + "; ".join(misplaced[:6])) if misplaced else ""))
 
 
+def placed_box(inst, box):
+    corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+    for point in corners:
+        inst.getTransform().apply(point)
+    xs = sorted(point.x() for point in corners)
+    ys = sorted(point.y() for point in corners)
+    return odb.Rect(xs[0], ys[0], xs[1], ys[1])
+
+
+def supply_shapes(block, net):
+    straps, met4, vias = [], [], []
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                if via.getBottomLayer().getName() == "met4" and via.getTopLayer().getName() == "met5":
+                    vias.append(box)
+            elif box.getTechLayer().getName() == "met5":
+                straps.append(box)
+            elif box.getTechLayer().getName() == "met4":
+                met4.append(box)
+    return straps, met4, vias
+
+
+def ring_sides(block, pin_name):
+    sides = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != os.environ["SRAM_MASTER"]:
+            continue
+        for mpin in inst.getMaster().findMTerm(pin_name).getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer().getName() == "met4":
+                    sides.append((inst.getName(), placed_box(inst, box)))
+    return sides
+
+
 def check_supply(block):
-    pitch, offsets = CHIP_GRID
-    for name, offset in offsets.items():
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    for name, phase in CHIP_PHASE.items():
         net = block.findNet(name)
         bterm = block.findBTerm(name)
         wrong = []
         for pin in bterm.getBPins() if bterm else []:
             for box in pin.getBoxes():
                 centre = microns(block, (box.yMin() + box.yMax()) / 2)
-                if box.getTechLayer().getName() != "met5" or abs((centre - offset) / pitch
-                                                                  - round((centre - offset) / pitch)) > 1e-3:
+                if box.getTechLayer().getName() != "met5" or abs((centre - phase) / CHIP_PITCH
+                                                                  - round((centre - phase) / CHIP_PITCH)) > 1e-3:
                     wrong.append("%s at %.2f" % (box.getTechLayer().getName(), centre))
         check(bterm is not None and net is not None and not wrong,
-              "%s pins only on met5 straps centred %.0f um above each %.0f um of the chip grid%s" % (
-                  name, offset, pitch, (": " + ", ".join(wrong[:4])) if wrong else ""))
+              "%s pins only on met5 straps centred %.2f um above each %.2f um of the chip grid%s" % (
+                  name, phase, CHIP_PITCH, (": " + ", ".join(wrong[:4])) if wrong else ""))
+        if net is None:
+            continue
+
+        # straps: every position of the grid that fits in the core, across the die
+        straps, met4, vias = supply_shapes(block, net)
+        half = 1.6
+        expected = []
+        centre = phase
+        while centre + half <= microns(block, core.yMax()) + 1e-6:
+            if centre - half >= microns(block, core.yMin()) - 1e-6:
+                expected.append(round(centre, 2))
+            centre += CHIP_PITCH
+        centres = sorted(round(microns(block, (box.yMin() + box.yMax()) / 2), 2) for box in straps)
+        short = [box for box in straps if box.xMin() > die.xMin() or box.xMax() < die.xMax()]
+        check(centres == expected and not short,
+              "%s: %d met5 straps from %.2f to %.2f um, every grid position inside the core, each across "
+              "the die (%d found%s)" % (name, len(expected), expected[0], expected[-1], len(centres),
+                                        ", %d short" % len(short) if short else ""))
+
+        # a via4 wherever a strap crosses a met4 strap or SRAM ring side of its net
+        targets = [("met4 strap", box) for box in met4] + ring_sides(block, SRAM_SUPPLY[name])
+        missing = []
+        crossings = 0
+        sides_joined = {}
+        for strap in straps:
+            for owner, target in targets:
+                if target.yMin() > strap.yMin() or target.yMax() < strap.yMax():
+                    continue
+                if target.xMax() <= strap.xMin() or target.xMin() >= strap.xMax():
+                    continue
+                crossings += 1
+                joined = any(target.xMin() <= (via.xMin() + via.xMax()) // 2 <= target.xMax()
+                             and strap.yMin() <= (via.yMin() + via.yMax()) // 2 <= strap.yMax() for via in vias)
+                if owner != "met4 strap":
+                    key = (owner, target.xMin())
+                    sides_joined[key] = sides_joined.get(key, 0) + (1 if joined else 0)
+                if not joined:
+                    missing.append("%s at (%.2f, %.2f)" % (owner, microns(block, target.xMin()),
+                                                            microns(block, strap.yMin())))
+        sides = {(owner, box.xMin()) for owner, box in targets if owner != "met4 strap"}
+        bare = [key for key in sides if not sides_joined.get(key)]
+        check(crossings and not missing and not bare,
+              "%s: via4 at all %d crossings of a met5 strap with a met4 strap or SRAM ring side, "
+              "%d ring sides joined by %d to %d straps each%s" % (
+                  name, crossings, len(sides), min(sides_joined.values(), default=0),
+                  max(sides_joined.values(), default=0),
+                  (": missing at " + ", ".join(missing[:4])) if missing else ""))
 
 
 def check_layers(block):

@@ -43,7 +43,7 @@ export SRAM_MASTER = $(SRAM)
 export SRAM_GAP = 60
 export SRAM_END_MARGIN = 40
 # strips to the north and south edges wide enough for one VDD and one VSS
-# strap of the 40 um met5 grid, which their met4 straps need
+# strap of the chip's met5 grid, which their met4 straps need
 export SRAM_EDGE_MARGIN = 48
 export SRAM_KEEPOUT = 4
 export TARGET_UTILIZATION = 48

@@ -8,15 +8,17 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# met5 belongs to the chip: the block carries only straps on the chip's grid,
-# VDD centred 20 um and VSS 40 um above each multiple of 40 um from the die
-# origin, and they are its supply pins. The pitch is set so that both nets
-# cross every strip between an SRAM row and the core edge; pdngen would
-# otherwise repair such a strip with met5 off the chip's grid.
+# met5 belongs to the chip. Its grid repeats every 39.44 um, 46 periods in the
+# die height, so that copies abutting north to south stay on it. The chip
+# draws the VSS strap 6.00 um above the south edge, in the margin, and the
+# block carries the other 91 straps, VDD first at 25.72 um, as its pins.
+# Each net then crosses every strip between an SRAM row and the core edge,
+# which pdngen would otherwise repair with met5 off the chip's grid.
 set block [ord::get_db_block]
 set core_lly [expr { double([[$block getCoreArea] yMin]) / [$block getDbUnitsPerMicron] }]
-set chip_pitch 40.0
-set met5_offset [expr { fmod(20.0 - $core_lly + $chip_pitch, $chip_pitch) }]
+set chip_pitch 39.44
+set chip_vss_phase 6.00
+set met5_offset [expr { fmod($chip_vss_phase + $chip_pitch / 2 - $core_lly + $chip_pitch, $chip_pitch) }]
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins met5
