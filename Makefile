@@ -140,6 +140,14 @@ scan-sim:
 	python3 tests/scan/scan_sim.py --results $(CLOSURE_RESULTS) $(if $(NETLIST),--netlist $(abspath $(NETLIST))) \
 	  $(if $(ODB),--odb $(abspath $(ODB)))
 
+# a lane's window gives the same outputs with its clock gate open in every
+# cycle, which is the survivor mutant 1; the control run, with words that
+# arrive with gaps, must fail
+.PHONY: window-gating
+window-gating:
+	@mkdir -p build/formal
+	cd tests/formal/window_gating && sby -f --prefix $(abspath build/formal)/window_gating window_gating.sby
+
 # constraints and taps of the placed design, in every mode and corner
 early: place
 	@mkdir -p build
@@ -151,7 +159,7 @@ test: bench xprop eco-bench eco-xprop ci-flow early
 # both revisions: the base, then the ECO revision on the base's closed database
 signoff: signoff-base signoff-eco
 
-signoff-base: closure xprop check-floorplan scan-sim check-abutment-base
+signoff-base: closure xprop window-gating check-floorplan scan-sim check-abutment-base
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee build/signoff.log
 	@tail -n 1 build/signoff.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
 

@@ -229,5 +229,74 @@ whose ABC run stops at 20 s of CPU time (``prlimit --cpu=20`` in each
 configuration that added ``patience = 10`` to the base's, outside the
 repository, wrote the same limit into every proof and gave the same 25 of 30,
 so the setting does not reach the proofs and was not kept. Mutant 1's proof
-ends at once with a difference (``SATISFIABLE`` in its log), whose cause in
-the proof's model was not traced.
+ends at once with a difference, traced below.
+
+Mutant 1's counterexample
+-------------------------
+
+Sign-off's proof of mutant 1 in rel-1 ends at once:
+
+.. code-block:: text
+
+   Error: The network is combinational.
+   The network has no latches. Running CEC.
+   SATISFIABLE    Time =     0.00 sec
+
+The proof files of that run (``mutants/proofs/`` of rel-1's sign-off) were
+copied to a scratch folder and the proof was repeated there with the same
+ABC command and further ABC commands, and the model's inputs and outputs were
+named from the mutant list. The model cuts out every instance, the SRAMs and
+all 13 ``sdlclkp_4`` clock gates among them. Each input pin of a cut cell,
+each port output and each flip-flop clock pin becomes a compared output (451
+in all), and each output pin of a cut cell a free input. The mutant is an
+exclusive OR of ``scan_en`` with the mutant's switch, and it drives a
+compared output, the ``SCE`` pin of lane 1's window gate. That output differs
+from ``scan_en`` in every state and for every input, so ``scleanup`` reduces
+the miter to the constant 1 and removes all 21,280 latches, which is what the
+log reports. ``bmc3`` on the miter with one output per compared point names
+that pin:
+
+.. code-block:: text
+
+   Output 385 of miter "proof_proof_miter" was asserted in frame 0.
+
+The counterexample therefore needs no particular start state. It holds from
+reset, in every cycle, for either value of ``scan_en`` and ``scan_mode``. It
+is a difference at a cut cell's pin, not at a port. With that output removed
+(``zeropo -N 385``) the other 450 compared points prove equal, since the
+gated clock of lane 1's window is a free input of the model shared by both
+copies. The help for the mutants check describes the proof as "latches and
+instances cut out, clock gates aside", and this model cuts the clock gates as
+well. Its separate analysis of clock gate test pins for mutant 1
+(``proofs/spread1.log``) stops at its 15 s limit with no verdict.
+
+No test can show the difference from reset at a port, because no port
+depends on it. ``make window-gating`` (``tests/formal/window_gating/``) proves
+this for the lane. It instantiates one ``ixia_bank`` feeding two
+``ixia_window`` copies, one with ``scan_en`` at its gate's test pin and one
+with ``!scan_en``, which is mutant 1, since ``scan_en`` reaches nothing else in
+a window. SRAM read data, ``scan_start``, ``width``, ``scan_en``,
+``scan_mode`` and ``rst_n`` are free in every step, the registers without a
+reset start at values of their own in each copy, and the clock gate's latch
+is a register that samples its enable in the low phase. The window outputs
+(``done``, ``best_sum``, ``best_offset``, ``total``) and ``running_sum`` are
+asserted equal in every step, with invariants on the reset registers, the
+stage data where its valid flag is set and the delay line positions loaded
+since the last edge that only one copy took. SymbiYosys proves it by
+k-induction on smtbmc z3 at depth 7 (175 s). The same files with the words
+allowed to arrive with gaps, both delay lines starting alike and no reset or
+scan start after the first step, fail in bounded model checking on abc
+``bmc3``: ``running_sum`` differs at step 14, after idle cycles between two
+words. The words of a scan arriving in consecutive cycles are what keep the
+mutant hidden.
+
+.. code-block:: text
+
+   proof: successful proof by k-induction.
+   gaps:  failed assertion lane_pair_check._witness_.check_assert_lane_pair_check_sv_85_209 at lane_pair_check.sv:85.7-85.48 step 14
+
+The proof covers one lane with ideal clocks and the RTL, not the netlist with
+its stitched chains. It rests on lane 1's gate test pin having no reader
+but its gate, which the model above shows. A plain ``pdr`` run on the window
+outputs alone, without the invariants, was stopped after 30 minutes at frame
+260 with no verdict.
