@@ -394,3 +394,52 @@ and nothing was built or run for it.
        snapshot, core and ring resets during a capture, and a tie between
        slopes 0 and 8 at 9 slopes.
      - tie-break and saturation flag ECO testbenches, planned
+
+Supply grid review
+------------------
+
+The met5 grid of release 1.1, whose period divides the die height so that
+six copies abut in one column, was checked against the requirements, the
+specification and the grid and floorplan scripts by working the strap
+positions through the core, the SRAM strips and a column of copies, before
+the grid script was changed. Every SRAM gap, end strip and the central
+channel are crossed by both nets, each SRAM ring side by about 20 straps, the
+met5 spacing across an abutment is 16.52 um against 1.6 um, and the outline,
+met1 to met4 and the ECO round's frozen comparison are untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 35
+     - With every strap at least a quarter period (9.86 um) from each die
+       edge, 92 straps on 19.72 um steps fit only from 9.86 to 1,804.38 um.
+       The first and last are centred outside the core (10.88 to 1,803.36
+       um) and overlap the met4 straps by 0.58 um, less than a via4 needs.
+       The south strip (10.88 to 55.4 um) then holds ``VDD`` alone, and
+       pdngen repairs it with met5 off the chip grid.
+     - serious
+     - The phase puts one ``VSS`` strap centre 6.00 um above the south edge,
+       in the margin, where only the chip draws it. The block carries the
+       other 91, from 25.72 to 1,800.52 um, all inside the core, so both nets
+       cross every strip.
+     - ``check-floorplan`` supply checks and ``check-abutment`` in run
+       rel-2, grid and IR drop in its sign-off
+   * - 36
+     - A copy flipped about the x axis breaks the grid. With straps
+       symmetric about the die's centre line, as in the first version of the
+       change, ``MX`` maps strap j onto 91 - j, which has the other parity,
+       so every block strap lands on the other net's chip strap. With the
+       phase of finding 35 every block strap lands 7.72 um off the grid and
+       joins nothing. The released abstract allows ``SYMMETRY X Y``, and the
+       integration notes recommend ``MX`` pairs.
+     - serious
+     - The abstract states no symmetry, every copy is placed R0, and the
+       integration notes say so.
+     - ``check-abutment`` reads the symmetry of each revision's written
+       abstract in run rel-2

@@ -8,13 +8,13 @@ time-tag block, sends its telemetry photons and surface records from the east
 edge to the packetizer, and is configured and read over a register ring.
 Function, formats and registers are specified in *Ixia-SFP interface*.
 
-Figures come from the closed database of run clean-3 (commit 447d5bd) and its
-sign-off (*Sign-off from a clean checkout*, clean-3), unless a row names
-another run. That sign-off ended ``SIGNOFF OPEN`` with one check open (mutants,
-25 of 30 caught against a bar of 26), so the block is not signed off. Release
-1.0 (*Release 1.0*, rel-1, commit 1547d90) rebuilt the same database from a
-clean checkout, with every sign-off figure unchanged and the same check
-open. Every
+Figures come from release 1.1, the closed database of run rel-2 (commit
+1fe4b05) and its sign-off (*Release 1.1*), unless a row names another run.
+That sign-off ended ``SIGNOFF OPEN`` with one check open (mutants, 25 of 30
+caught against a bar of 26), so the block is not signed off. Release 1.1 puts
+the supply straps on a met5 grid that six abutting copies share (*Supply*).
+Its placement and clock tree are those of release 1.0, and its routing
+differs only where the new straps moved the ends of met4 straps. Every
 figure that rests on the SRAM's typical-only view is an estimate, and is
 marked so.
 
@@ -36,8 +36,8 @@ Outline
    * - core
      - (10.12, 10.88) to (2,729.18, 1,803.36) um
    * - orientation
-     - R0. The abstract states ``SYMMETRY X Y``, so a copy may be flipped
-       for stacking (below).
+     - R0 only. The abstract states no ``SYMMETRY``, because a flipped copy
+       is off the chip's met5 grid (*Supply*).
    * - obstruction
      - li1 to met5 and both wells over the whole width, from y = 10.64 to
        1,803.60 um
@@ -106,47 +106,54 @@ Supply
 
 The block has one supply pair, ``VDD`` (1.80 V) and ``VSS``, and its supply
 pins are its own met5 straps. Met5 belongs to the chip's grid, so the block
-carries nothing else on met5, and its straps lie where the chip grid's
-horizontal met5 straps are expected.
+carries nothing else on met5, and its straps lie on the chip grid's
+horizontal met5 straps.
+
+The chip grid repeats every 39.44 um, so that the die height of 1,814.24 um
+holds exactly 46 periods and every copy in a column of abutting copies sits
+on it. Each net has one 3.2 um strap per period, and the two nets lie 19.72 um
+apart. Coordinates below are from the die origin of a copy placed R0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 12 12 26
+   :widths: 12 36 12 40
 
    * - net
-     - strap centres, from the die origin
+     - strap centres
      - width
-     - pitch
-     - straps
-   * - ``VDD``
-     - y = 20 + 40k um (20 to 1,780 um)
-     - 3.2 um
-     - 40 um
-     - 45, each from x = 0 to 2,739.30 um
+     - drawn by
    * - ``VSS``
-     - y = 40 + 40k um (40 to 1,800 um)
+     - y = 6.00 + 39.44k um
      - 3.2 um
-     - 40 um
-     - 45, each from x = 0 to 2,739.30 um
+     - the chip at 6.00 um in the block's south margin, and the block at
+       45.44 to 1,780.80 um (45 straps)
+   * - ``VDD``
+     - y = 25.72 + 39.44k um
+     - 3.2 um
+     - the block at 25.72 to 1,800.52 um (46 straps)
 
-Each strap is a pin along its whole length, and the abstract adds a 1.6 um
-stub at each end of it (135 shapes per net). A chip strap that lies on a
-block strap connects along its length. Inside, met4 straps (1.6 um on a
+Each block strap runs from x = 0 to 2,739.30 um and is a pin along its whole
+length, and the abstract adds a 1.6 um stub at each end of it (135 shapes
+for ``VSS``, 138 for ``VDD``). A chip strap that lies on a block strap
+connects along its length. The ``VSS`` strap at 6.00 um lies in the free strip
+below the block's obstruction (0 to 10.64 um), and the chip must draw it
+there, because the block has none at that height. Inside, met4 straps (1.6 um on a
 27.6 um pitch) join the met5 straps to the met1 rails of the cell rows, and
-the met4 rings of the nine SRAMs connect to every met5 strap that crosses
-them.
+the met4 rings of the nine SRAMs connect to every met5 strap of their net
+that crosses them, nine or ten on each ring side.
 
-The die height is not a multiple of the 40 um pitch, so a copy keeps the chip
-grid only at certain heights. In R0 the block's ``VSS`` straps lie at
-multiples of 40 um from its origin, so the origin must sit on a ``VSS`` centre
-line of the chip grid. Two copies stacked in R0 therefore stand 1,840 um
-apart, 25.76 um more than the die height. A copy flipped about the x axis
-(``MX``, which the abstract's ``SYMMETRY X Y`` allows) keeps the grid with its
-origin 25.76 um above that phase, so an ``MX`` copy below an R0 copy abuts it
-exactly. A further copy that abuts such a pair is off the grid again, so six
-copies that all abut cannot all keep it, and the pairs need a gap between
-them. ``MY`` and ``R180`` swap the west and east edges and do not fit the
-neighbours.
+Every copy is placed R0. In a column of six copies, copy n (n = 0 for the
+southmost) has its origin at y = 1,814.24n um from the column's foot, and the
+column is 10,885.44 um high. The straps then form one pattern of 552 straps,
+``VSS`` and ``VDD`` alternating 19.72 um apart from 6.00 um above the foot to
+10,871.72 um, and the next period starts 6.00 um above the column's top. The
+met5 spacing across each abutment, from a copy's top ``VDD`` strap to the
+chip's ``VSS`` strap in the next copy's margin, is 16.52 um, and the closest
+met5 shapes of different nets are that chip strap and the block obstruction
+3.04 um above it (1.6 um needed). A copy flipped about the x axis (``MX``)
+would put every block strap 7.72 um off the grid, and ``MY`` and ``R180`` swap
+the west and east edges, so neither fits. ``make check-abutment`` checks
+each revision's abstract against this grid in a column of six copies.
 
 On the sustained workload one copy draws 53.8 mA from ``VDD`` (96.9 mW at
 1.80 V, estimate) and six copies draw 323 mA.
@@ -173,23 +180,23 @@ Clocks and port budgets
        pin load 0.066 pF
 
 Both clocks carry 0.4 ns of setup and 0.05 ns of hold uncertainty, and every
-path 5% of on-chip variation (10% on the SRAMs). In clean-3 setup and hold
+path 5% of on-chip variation (10% on the SRAMs). In rel-2 setup and hold
 passed in both modes at ss (1.60 V, 100 C), tt and ff (1.95 V, -40 C).
 
 Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The registers on the chip's side of each
 port must therefore be clocked at that mean arrival for the budgets below to
-hold. In clean-3 the mean arrival was as follows, with ``clkbuf_4`` driving
+hold. In rel-2 the mean arrival was as follows, with ``clkbuf_4`` driving
 each clock pin, and the registers on port paths lay within 0.23 ns of it.
 
 =============  =========  =========  =========
 clock          ss         tt         ff
 =============  =========  =========  =========
-``clk``        4.23 ns    2.35 ns    1.54 ns
+``clk``        4.22 ns    2.34 ns    1.53 ns
 ``ring_clk``   2.19 ns    1.20 ns    0.80 ns
 =============  =========  =========  =========
 
-About 1 ns of the 4.23 ns at ss is the assumed ``clkbuf_4`` driving the
+About 1 ns of the 4.22 ns at ss is the assumed ``clkbuf_4`` driving the
 0.193 pF of the ``clk`` pin (*Static IR drop at the SRAMs' workload power*,
 Clock arrival without the port driver), so the arrival follows the chip's own
 driver.
@@ -254,9 +261,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the closed database to
-``build/ixia_sfp/handoff/``. The set in use was written in the clean-3 clone
-from the database that sign-off read. Release 1.0 wrote both revisions' sets
-again in its own clone (``make handoff``).
+``build/ixia_sfp/handoff/``. The set in use was written in the rel-2 clone
+from the database that sign-off read.
 
 .. list-table::
    :header-rows: 1
@@ -309,13 +315,13 @@ The clock insertion delay in the views is the tree from the pin alone:
 =============  =============  =============  =============
 clock          ss             tt             ff
 =============  =============  =============  =============
-``clk``        2.72-3.37 ns   1.59-1.94 ns   1.11-1.34 ns
+``clk``        2.70-3.37 ns   1.58-1.94 ns   1.11-1.34 ns
 ``ring_clk``   1.65-2.09 ns   0.92-1.18 ns   0.63-0.80 ns
 =============  =============  =============  =============
 
 Because the tree is inside, input hold at the pins is large. At ss the views
 ask for up to 1.54 ns of hold after the ``clk`` edge at the pin on the
-``tag_*`` inputs and up to 1.28 ns on ``tlm_ready`` and ``srf_ready``.
+``tag_*`` inputs and up to 1.21 ns on ``tlm_ready`` and ``srf_ready``.
 
 Resets
 ------
@@ -382,8 +388,9 @@ The six copies can share ``ring_clk``, ``ring_rst_n``, ``ring_en``,
 ``ring_cap`` and ``ring_upd`` and be chained ``ring_sdo`` to ``ring_sdi``.
 The chain is then 256 bits per copy, and the image of the copy whose
 ``ring_sdo`` returns to the controller is shifted in first and comes out
-first. A direct link between two copies holds by 0.67 ns at ff in the views
-(1.06 ns from ``ring_clk`` to ``ring_sdo``, 0.39 ns hold at ``ring_sdi``), so
+first. A direct link between two copies holds by 0.69 ns at ff in the views
+(1.07 ns from ``ring_clk`` to ``ring_sdo`` at the smallest load, 0.39 ns hold
+at ``ring_sdi``), so
 ``ring_clk`` must reach neighbouring copies within that of each other.
 
 Scan
@@ -455,27 +462,29 @@ supply. It adds to the chip grid's drop at the block's met5 straps.
      - run
    * - 6.088 to 6.096 mW each (54.8 mW for nine), Liberty view plus 3 mW
      - 96.9 mW
-     - 0.579 mV, 0.032%
-     - 0.596 mV, 0.033%
-     - sign-off of clean-3
+     - 0.481 mV, 0.027%
+     - 0.576 mV, 0.032%
+     - sign-off of rel-2
    * - 6.09 mW each
      - 96.9 mW
-     - 0.579 mV, 0.032%
-     - 0.595 mV, 0.033%
-     - own grid analysis, estimate
+     - 0.481 mV, 0.027%
+     - 0.576 mV, 0.032%
+     - own grid analysis of rel-2, estimate
    * - 3 mW each (27 mW for nine)
      - 69.1 mW
-     - 0.285 mV, 0.016%
-     - 0.293 mV, 0.016%
-     - own grid analysis, estimate
+     - 0.237 mV, 0.013%
+     - 0.284 mV, 0.016%
+     - own grid analysis of rel-2, estimate
 
-The estimate (*Static IR drop at the SRAMs' workload power*) feeds the same
-supply shapes with the same resistances as sign-off, and at 6.09 mW it
-reproduces sign-off's figure to 1 uV. The worst drop is at the supply pins of
-an SRAM in both cases (bank 3 on ``VDD``, banks 4 and 7 on ``VSS``) and grows
-in proportion to the SRAM power, by about 0.095 mV per mW of each macro. No
-pin outside the SRAMs sees more than 0.205 mV. The SRAMs' own grid inside the
-macro is not modelled.
+The estimate (*Static IR drop at the SRAMs' workload power*, run again on
+rel-2's closed database and sign-off power report) feeds the same supply
+shapes with the same resistances as sign-off, and at 6.09 mW it gives
+sign-off's figures to the microvolt. The worst drop is at the supply pins of
+an SRAM in every case (banks 2 and 3 on ``VDD``, bank 7 on ``VSS``) and grows
+in proportion to the SRAM power, by about 0.08 mV (``VDD``) and 0.095 mV
+(``VSS``) per mW of each macro. No pin outside the SRAMs sees more than
+0.198 mV. The SRAMs' own grid inside the macro is not modelled. Release 1.0's
+grid, with its straps on the 40 um pitch, gave 0.579 and 0.596 mV at sign-off.
 
 SRAM model
 ----------
@@ -529,15 +538,16 @@ the closed database. The physical side is given in *Ixia-SFP ECO revision*.
      - ``lane[k].bank/sat_event`` in each of the 8 banks,
        ``ring/saturation_flag`` and its snapshot bit ``ring/status_hold[29]``,
        10 scan flip-flops on ``clk``. Chain 0 grows by 6 to 1,271 flip-flops
-       and chain 7 by 4 to 1,270 (scan shift simulation of eco-1, runs/eco.rst)
+       and chain 7 by 4 to 1,270 (scan shift simulation of rel-2)
    * - cross-slope selector
      - on equal window sums the slope nearest the previous choice wins, and
        on equal distance the lower index. The previous choice is the slope of
        the last frame that found a surface, 0 after a core reset.
    * - views
      - ``make handoff`` writes them from the ECO database to
-       ``build/ixia_sfp/handoff_eco/``. Timing and power change, the pins and
-       outline of the abstract do not.
+       ``build/ixia_sfp/handoff_eco/``. Timing and power change, the pins,
+       supply straps and outline of the abstract do not, and ``make
+       check-abutment`` passes on it as on the base's.
 
 A ring reset during a capture can leave a snapshot unread, and a flag that it
 took is then lost. The engineering model ships without the saturation flag,

@@ -436,8 +436,8 @@ cell density outside the macros   0.620 / (4.87 - 1.716) = 20%
 The width is set by the north row and the height by the rule. The SRAMs
 stand 60 um apart, because narrower channels between them crowd the side
 pins, and 40 um from the core's west and east edges. Each row keeps a strip
-of about 48 um to the north or south core edge for the port 0 pins, with
-both supply straps of the chip grid in it.
+of about 48 um to the north or south core edge for the port 0 pins, with a
+strap of each supply net of the chip grid in it.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -509,13 +509,33 @@ Power grid
 
 The block's grid uses met1 rails along the cell rows (0.48 um) and vertical
 met4 straps (1.6 um on a 27.6 um pitch). Because met5 belongs to the chip's
-grid, the block carries only horizontal met5 straps on the chip grid's pitch:
-3.2 um wide, with a VDD strap centred 20 um and a VSS strap centred 0 um above
-every multiple of 40 um from the die origin. These straps are the block's
-supply pins, and they also cross the met4 sides of the SRAM power rings,
-which connect to them through a macro grid. The 40 um pitch puts a strap of
-each net in every strip between an SRAM row and the core edge. No signal is
+grid, the block carries only horizontal met5 straps of that grid. These
+straps are the block's supply pins, and they also cross the met4 sides of the
+SRAM power rings, which connect to them through a macro grid. No signal is
 routed on met5.
+
+Six copies stand in one column of the chip, each placed R0 and abutting the
+next on its north and south edges. The chip grid must therefore repeat with a
+period that divides the die height, so that every copy sits on it and the
+pattern runs on across each abutment. The die height of 1,814.24 um is 46
+periods of 39.44 um. Each net has one 3.2 um strap in each period, and the
+two nets are half a period (19.72 um) apart.
+
+================================  ==================================================
+chip grid pitch                   1,814.24 um / 46 = 39.44 um
+VSS strap centres                 6.00 + 39.44k um from the die's south edge
+VDD strap centres                 25.72 + 39.44k um
+chip's own strap                  VSS at 6.00 um, in the south margin (0 to 10.88 um)
+block straps                      VDD 46 (25.72 to 1,800.52 um), VSS 45 (45.44 to 1,780.80 um)
+spacing across an abutment        1,814.24 + 4.40 - 1,802.12 = 16.52 um
+================================  ==================================================
+
+The phase puts the one strap that falls outside the core in the south
+margin, where the chip draws it. The block's 91 straps all lie inside the
+core, so each joins the met4 straps under it, and both nets cross every
+strip between an SRAM row and the core edge. A copy flipped about the x axis
+would put every block strap 7.72 um off the chip grid, so the abstract allows
+no flip and every copy is placed R0.
 
 Static IR drop is at most 3% per rail, taking 3 mW for each SRAM macro (about
 1.7 mA at 1.80 V, 15 mA for nine). The standard-cell power comes from the

@@ -20,3 +20,5 @@ eco-1,2026-12-26,d0dc233,make eco and make signoff-eco on clean-4's closed base:
 eco-2,2026-12-26,56e4212,make eco and make signoff-eco on clean-4's closed base: SIGNOFF FAIL on mutants alone (29 passed; row not yet pending),+0.521,0,+0.104,,0,704493,eco.rst
 rel-1 base,2026-12-26,1547d90,release 1.0: make signoff-base and make release-base from a clean checkout: SIGNOFF OPEN (28 passed; mutants open); release bars FAIL on mutants alone,+0.516,0,+0.101,0,0,701953,release.rst
 rel-1 ECO,2026-12-26,1547d90,release 1.0: make signoff-eco and make release-eco in the same checkout: SIGNOFF OPEN (29 passed; mutants open); release bars FAIL on mutants alone,+0.521,0,+0.104,,0,704493,release.rst
+rel-2 base,2026-12-26,1fe4b05,release 1.1: make signoff (base) and make release-base from a clean checkout: SIGNOFF OPEN (28 passed; mutants open); release bars FAIL on mutants alone,+0.487,0,+0.103,0,0,701936,release_1_1.rst
+rel-2 ECO,2026-12-26,1fe4b05,release 1.1: make signoff (ECO revision) and make release-eco in the same checkout: SIGNOFF OPEN (29 passed; mutants open); release bars FAIL on mutants alone,+0.488,0,+0.104,,0,704478,release_1_1.rst

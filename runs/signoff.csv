@@ -1,30 +1,30 @@
 name,figure,value
 ixia_sfp,bench_stall_cycles_per_frame,293
-ixia_sfp,cell_area_um2,701953
+ixia_sfp,cell_area_um2,701936
 ixia_sfp,core_area_um2,4.87386e+06
 ixia_sfp,die_area_um2,4.96975e+06
 ixia_sfp,excepted_endpoints,5160
 ixia_sfp,exceptions,10
-ixia_sfp,hold_slack_ns,0.101171
+ixia_sfp,hold_slack_ns,0.103067
 ixia_sfp,max_delays_ns,12.5
 ixia_sfp,period_ns,12.5
-ixia_sfp,power_mw,96.9027
-ixia_sfp,setup_slack_ns,0.515588
+ixia_sfp,power_mw,96.8949
+ixia_sfp,setup_slack_ns,0.486894
 ixia_sfp,synth_cells,80145
 ixia_sfp,timed_endpoints,48433
-ixia_sfp,wire_length_um,2.87831e+06
+ixia_sfp,wire_length_um,2.87885e+06
 ixia_sfp_eco,bench_stall_cycles_per_frame,293
-ixia_sfp_eco,cell_area_um2,704493
+ixia_sfp_eco,cell_area_um2,704478
 ixia_sfp_eco,core_area_um2,4.87386e+06
 ixia_sfp_eco,die_area_um2,4.96975e+06
 ixia_sfp_eco,eco_cells,254
 ixia_sfp_eco,excepted_endpoints,5182
 ixia_sfp_eco,exceptions,10
-ixia_sfp_eco,hold_slack_ns,0.103747
+ixia_sfp_eco,hold_slack_ns,0.104027
 ixia_sfp_eco,max_delays_ns,12.5
 ixia_sfp_eco,period_ns,12.5
-ixia_sfp_eco,power_mw,96.973
-ixia_sfp_eco,setup_slack_ns,0.520604
+ixia_sfp_eco,power_mw,96.9659
+ixia_sfp_eco,setup_slack_ns,0.487857
 ixia_sfp_eco,synth_cells,80208
 ixia_sfp_eco,timed_endpoints,48493
-ixia_sfp_eco,wire_length_um,2.92498e+06
+ixia_sfp_eco,wire_length_um,2.9259e+06

@@ -10,50 +10,54 @@ on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells and full
-scan. Release 1.0 is the run rel-1 (runs/release.rst): `make signoff` and
-`make release` rebuilt and judged both revisions from a clean checkout at
-commit 1547d90 in 4 hours 10 minutes. The base revision is **not signed
-off**. Its sign-off ends `SIGNOFF OPEN` with 28 checks passed and one open,
-mutants (25 of 30 against a bar of 26), and the release bars fail it on that
-check alone. Three attempts at better tests (runs/mutants.rst) caught none of
-the five survivors, each of which no input sequence at the ports can show.
+scan. Release 1.1 is the run rel-2 (runs/release_1_1.rst): `make signoff`,
+`make release` and `make handoff` rebuilt and judged both revisions from a
+clean checkout at commit 1fe4b05. It puts the met5 supply straps on a
+39.44 um grid that six copies abutting in one column share, which
+`make check-abutment` checks on each revision's abstract. The base revision
+is **not signed off**. Its sign-off ends `SIGNOFF OPEN` with 28 checks passed
+and one open, mutants (25 of 30 against a bar of 26), and the release bars
+fail it on that check alone. Three attempts at better tests
+(runs/mutants.rst) caught none of the five survivors, each of which no input
+sequence at the ports can show; for mutant 1 `make window-gating` proves
+it for the lane.
 Setup and hold in both modes at every corner, slew and capacitance,
 equivalence, the RTL comparison, gate-level simulation, crossings, routing,
 antenna, DRC, LVS, power, IR drop and the outline's die area pass.
 
 The ECO revision adds the cross-slope tie-break and the sticky saturation
-flag on the closed database (254 cells added). Each ECO is proved against its
-patched RTL, and the revision passes every sign-off check but mutants, the
-same five survivors, so it is **not signed off** either and the release bars
-fail it on mutants alone.
+flag on the closed database (254 cells added), rebuilt by the same run on
+release 1.1's base. Each ECO is proved against its patched RTL, and the
+revision passes every sign-off check but mutants, the same five survivors, so
+it is **not signed off** either and the release bars fail it on mutants
+alone.
 
 ![routed design](runs/6_final.png)
 
-The picture shows the closed design of clean-1, clean-3, clean-4 and rel-1:
-the FIFO and banks 0 to 3 in the north row, banks 4 to 7 in the south row,
+The picture shows the closed design of rel-2: the FIFO and banks 0 to 3 in the north row, banks 4 to 7 in the south row,
 the cells of the photon path in the central channel (clock buffers in
 yellow), inputs and the ring on the west edge and outputs on the east edge.
 
 ## Targets
 
-Figures are from release 1.0, the sign-off run of rel-1 (commit 1547d90,
-runs/release.rst and runs/signoff.csv); clean-1, clean-3 and clean-4 gave
-the same.
+Figures are from release 1.1, the sign-off run of rel-2 (commit 1fe4b05,
+runs/release_1_1.rst and runs/signoff.csv).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.516 ns | met |
-| setup, shift, ss | 50 ns (20 MHz) | +6.578 ns | met |
-| hold, every mode and corner | 0 | +0.101 ns | met |
+| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.487 ns | met |
+| setup, shift, ss | 50 ns (20 MHz) | +6.563 ns | met |
+| hold, every mode and corner | 0 | +0.103 ns | met |
 | port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival, port skew 0.23 ns | met |
-| clock pins | 150 ps slew at tt | 114 ps worst, skew 0.64 ns, latency 4.23 ns | met |
+| clock pins | 150 ps slew at tt | 114 ps worst, skew 0.64 ns, latency 4.22 ns | met |
 | SRAM clock pins | on their banks' branches | inside or within 0.05 ns of its bank's register latencies at the tree stage | met |
-| compare tree stages | 2 ns of setup slack at ss for ECO 1 | 3.16 / 4.60 / 5.23 ns | met |
+| compare tree stages | 2 ns of setup slack at ss for ECO 1 | 3.15 / 4.55 / 5.22 ns | met |
 | throughput | frame end within 300 cycles | 293 stall cycles per frame (bench) | met |
 | outline | about 3:2, 48% | core 2,719.06 x 1,792.48 um (1.52), 47.9% at the floorplan, 50.7% final | met |
 | pins | inputs and ring west, outputs east | `check-floorplan` | met |
 | layers | signals on met1 to met4 | no signal wire on met5 | met |
-| static IR drop | 3% per rail, 3 mW per SRAM | 0.033% (fed over every met5 pin, 6.09 mW per SRAM) | met |
+| static IR drop | 3% per rail, 3 mW per SRAM | 0.032% (fed over every met5 pin, 6.09 mW per SRAM) | met |
+| abutment | six copies in one column, north and south edges abutting | all R0 on the chip's 39.44 um met5 grid, `make check-abutment` passes for both revisions | met |
 | power | | 96.9 mW on the sustained workload (estimate) | |
 | outline goal | die at most 4,970,000 um2 | 4,969,748 um2 | met |
 | routing, DRC, LVS, antenna | clean | 0 router and 0 DRC violations, LVS and antenna pass | met |
@@ -61,7 +65,7 @@ the same.
 | coverage | 90% of lines and branches | 99.7% and 99.2% | met |
 | mutants | 26 of 30 | 25 of 30 after three attempts; no port can show the five survivors | open |
 | cells | planned 80,145 synthesized at the frozen RTL (about 38,000 area-mapped) | 80,145 synthesized, 40,859 area-mapped (runs/sizing.rst) | met |
-| clock structure | tree builder's tree from the west pin, SRAM clock pins on their banks' leaves | as specified, latency 4.23 ns, skew 0.64 ns | met |
+| clock structure | tree builder's tree from the west pin, SRAM clock pins on their banks' leaves | as specified, latency 4.22 ns, skew 0.64 ns | met |
 
 SRAM timing and power rest on its typical Liberty view, derated by 10% for
 timing, and are estimates. Sign-off adds the specification's 3 mW per SRAM to
@@ -85,20 +89,21 @@ with scan twins) and macro area (1,716,413 um2) at 48%:
 Both ECOs of the specification's ECO provisions, the cross-slope tie-break
 (ECO 1) and the sticky saturation flag (ECO 2), are built by `make eco` on
 the base's closed database, with their RTL and bench patches in `eco/`
-(doc/eco.rst, runs/eco.rst). Figures are from release 1.0, the run rel-1
-(commit 1547d90, runs/release.rst), which rebuilt the base and both ECOs
-from a clean checkout; eco-2 (commit 56e4212) gave the same.
+(doc/eco.rst, runs/eco.rst). Figures are from release 1.1, the run rel-2
+(commit 1fe4b05, runs/release_1_1.rst), which rebuilt the base and both ECOs
+from a clean checkout.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | ECO 1 proved against its patched RTL | equivalence | database after ECO 1 against the synthesis of the RTL with patch 1: pass | met |
 | ECO 2 proved against both patches | equivalence | final database against the synthesis of the RTL with both patches: pass | met |
-| cells added or moved | at most 300 | 254 (sign-off's `eco_cells`: 221 patch cells and 33 repeaters; the 12 antenna diodes are not counted) | met |
+| cells added or moved | at most 300 | 254 (sign-off's `eco_cells`: 221 patch cells and 33 repeaters; the 13 antenna diodes are not counted) | met |
 | clock tree, ports, pins, pin order, outline | frozen | sign-off's comparison with the base: pass | met |
-| compare tree stages at ss | base 3.16 / 4.60 / 5.23 ns | +2.298 / +3.130 / +4.557 ns | met |
+| compare tree stages at ss | base 3.15 / 4.55 / 5.22 ns | +2.230 / +3.078 / +4.561 ns | met |
 | new flip-flops | on existing leaves and chains | 10 on their neighbours' leaves, chains 0 and 7 at 1,271 and 1,270; scan shift passes | met |
 | patched bench | every run passes | 12 runs pass on both patched RTLs | met |
-| setup, hold | as the base | +0.521 ns at ss, +0.104 ns at ff | met |
+| setup, hold | as the base | +0.488 ns at ss, +0.104 ns at ff | met |
+| abutment | as the base | `make check-abutment` passes on the ECO revision's abstract | met |
 | sign-off | SIGNOFF PASS | 29 checks pass; mutants 25 of 30, the base's five survivors (listed in `signoff/pending`) | open |
 | release bars | SIGNOFF PASS | both revisions fail on mutants alone | open |
 
@@ -117,12 +122,17 @@ Closed:
   database (`make closure`) that repairs slew and capacitance, buffers the far
   SRAM write pins and clears antennas
 - `make signoff` of both revisions from one clean checkout, with the scan
-  shift simulation through all nine chains of each closed database, and `make
-  release`, which runs the release bars (rel-1 in runs/release.rst; earlier
+  shift simulation through all nine chains of each closed database and the
+  abutment check of each abstract, and `make release`, which runs the release
+  bars (rel-2 in runs/release_1_1.rst, rel-1 in runs/release.rst; earlier
   base runs in runs/signoff_clean.rst)
-- hand-off views of both revisions: `make handoff` writes GDS, LEF (which
-  allows flipping), Liberty at ss, tt and ff (a session each), netlist, SPEF
-  and the resolved SDC of both modes (written in clean-5 and in rel-1)
+- supply grid on the chip's met5 grid of 39.44 um, whose 46 periods fill the
+  die height: six copies abut in one column, all R0, with the grid in phase
+  (`make check-abutment`, doc/integration.rst, findings 35 and 36 of
+  doc/design_review.rst)
+- hand-off views of both revisions: `make handoff` writes GDS, LEF (R0 only),
+  Liberty at ss, tt and ff (a session each), netlist, SPEF and the resolved
+  SDC of both modes (written in rel-2)
 - RTL freeze with the outline
 - the ECO design (doc/eco.rst), reviewed once with 16 findings taken into it
   (doc/design_review.rst, findings 19 to 34)
@@ -137,17 +147,15 @@ Closed:
 Open:
 - mutants: 25 of 30 caught against a bar of 26 after three attempts at
   better tests, listed in `signoff/pending` with what limits it, in both
-  revisions
+  revisions. Sign-off's proof of mutant 1 cuts out the clock gates and so
+  compares the gate's own test pin, which differs from reset; `make
+  window-gating` proves that no output of the lane shows it (runs/mutants.rst)
 - the ECO revision is not signed off on the same mutants; every other check
-  passes (runs/eco.rst, runs/release.rst). Release 1.0 (rel-1) is made from
-  one clean checkout with both revisions open on mutants, so `signoff run
-  --release` fails both on that check
-- stacked copies: the die height (1,814.24 um), fixed at RTL freeze, is not
-  a multiple of the chip grid's 40 um strap pitch. Copies that abut north to
-  south keep the grid only in pairs, an MX copy below an R0 copy (the
-  hand-off LEF now allows the flip), and the pairs need a gap between them,
-  where the requirements have every copy abut its neighbours; see the
-  integration notes
+  passes (runs/release_1_1.rst). Release 1.1 (rel-2) is made from one clean
+  checkout with both revisions open on mutants, so `signoff run --release`
+  fails both on that check
+- `make window-gating` joined `make signoff-base` after rel-2's commit, so
+  rel-2's `make signoff` did not run it; it was run on its own and passes
 - the routing, antenna and fill steps at the end of `flow/eco_round.tcl`
   repeat those of `flow/eco_closure.tcl`; the base's scripts stay unchanged
   after the ECO, so the two are not shared
@@ -157,7 +165,7 @@ Open:
 The project needs the installed `signoff` command (the sign-off tool),
 OpenROAD-flow-scripts at `$FLOW_HOME`, the sky130 PDK at `$PDK_ROOT`, Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 and GNU
-patch.
+patch, and for `make signoff` also SymbiYosys with z3.
 
 Test command (what CI runs):
 
@@ -170,15 +178,15 @@ run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (GDS), `closure` (the repair round on the routed database), `report-place`,
-`report-units`, `scan-sim`, `picture STAGE=...`, `make signoff-base`, which
-builds the base to GDS and runs its full sign-off and the project's own
-checks, and `make signoff`, which does that and `make signoff-eco` (below).
-Build results go to `build/`; a stage runs again only when the content of its
-inputs changes. From a clean checkout on 8 threads (rel-1), `make
-signoff-base` took 2 hours 13 minutes: 69 minutes to GDS, 39 for the closure
-round and 25 for the checks and sign-off. `make signoff-eco` then took 88
-minutes, 42 of them in ECO 1's round and 17 in ECO 2's, and each revision's
-`make release` 25 to 30 minutes.
+`report-units`, `scan-sim`, `picture STAGE=...`, `check-abutment` (six
+copies of each revision's abstract in one column on the chip's met5 grid),
+`window-gating` (the proof for mutant 1), `make signoff-base`, which builds
+the base to GDS and runs its full sign-off and the project's own checks, and
+`make signoff`, which does that and `make signoff-eco` (below). Build results
+go to `build/`; a stage runs again only when the content of its inputs
+changes. From a clean checkout on 8 threads (rel-2), `make signoff` took
+4 hours 4 minutes: 79 minutes to GDS, 47 for the closure round, 41 and 18
+for the two ECO rounds and the rest for the checks and both sign-off runs.
 
 The ECO revision is built beside the base:
 
@@ -192,6 +200,17 @@ The ECO revision is built beside the base:
 | `make signoff-eco` | ECO 1's proof, the ECO revision's sign-off (`signoff/ixia_sfp_eco.toml`) and its scan shift simulation |
 | `make release` | after `make signoff`, every check of each revision again under the release bars (`signoff run --release`), in which an open item fails; `release-base` and `release-eco` run one revision each |
 | `make handoff` | the views of both revisions, `handoff/` and `handoff_eco/`: GDS, LEF, Liberty at ss, tt and ff (a session each, without port drivers), netlist, SPEF and the resolved SDC of both modes |
+
+## Releases
+
+| release | commit | run | what changed |
+|---|---|---|---|
+| 1.1 | 1fe4b05 | rel-2 (runs/release_1_1.rst) | met5 straps on the 39.44 um chip grid, abstract R0 only, abutment check |
+| 1.0 | 1547d90 | rel-1 (runs/release.rst) | first release of both revisions |
+
+A release is rebuilt from a clean clone of its commit, with `build/` empty,
+by `make signoff`, then `make release` and `make handoff`. Release 1.0's
+commit has the same targets.
 
 ## Layout of the repository
 
