@@ -28,7 +28,8 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(wildcard $(dir $(SDC))*.tcl) flow/config.mk flow/sram_views.py
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/netlist.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/padding.tcl flow/detail_place.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+  flow/padding.tcl flow/detail_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl
 ROUTE_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/post_global_route.tcl
 FINAL_INPUTS = $(STAMPS)/route
@@ -77,7 +78,7 @@ final: route
 # closure round on the routed database: slew, capacitance, clock sinks left on
 # tree nets and antennas, then the final report and GDS of that database
 CLOSURE_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/closure
-CLOSURE_INPUTS = $(STAMPS)/final flow/eco_closure.tcl flow/padding.tcl
+CLOSURE_INPUTS = $(STAMPS)/final flow/eco_closure.tcl flow/route_tail.tcl flow/padding.tcl
 # repair margin in percent of the slew and capacitance limits
 CLOSURE_MARGIN ?= 25
 # SRAM input pins farther than this from their driver, in um, get a buffer
@@ -154,7 +155,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) 2>&1 | tee build/early.log
 	@tail -n 1 build/early.log | grep -q "^SIGNOFF PARTIAL"
 
-test: bench xprop eco-bench eco-xprop ci-flow early
+test: bench xprop eco-bench eco-xprop flight-bench flight-xprop ci-flow early
 
 # both revisions: the base, then the ECO revision on the base's closed database
 signoff: signoff-base signoff-eco
@@ -234,6 +235,7 @@ check-abutment-eco: handoff-eco
 	  --tech-lef "$$($(ORFS) -s print-TECH_LEF | sed 's/^TECH_LEF: //')"
 
 include eco/eco.mk
+include eco/flight.mk
 
 # ECO revision on the closed database: the patched RTL synthesized as the
 # base was, then ECO 1 and ECO 2 each applied, placed, repaired and routed
@@ -242,7 +244,8 @@ ECO_WORK := $(abspath build/eco)
 ECO1_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/eco1
 ECO2_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/eco2
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-ECO_ROUND_INPUTS := flow/eco_derive.py flow/eco_nearer.v flow/eco_dump.tcl flow/eco_round.tcl flow/padding.tcl
+ECO_ROUND_INPUTS := flow/eco_derive.py flow/eco_nearer.v flow/eco_dump.tcl flow/eco_round.tcl flow/route_tail.tcl \
+  flow/padding.tcl
 SYNTH_SOURCES = $(SDC) $(wildcard $(dir $(SDC))*.tcl) flow/config.mk flow/sram_views.py
 
 .PHONY: eco-synth eco1 eco2 eco

@@ -64,6 +64,73 @@ if { [catch { check_placement -verbose } message] } {
   fail "check_placement: $message"
 }
 
+# spare cells: the mix of each group, placed and held, gates on their tie
+# cells with open outputs, flops on their clock and in a scan chain
+set mix {sdfrtp_1 2 sedfxtp_1 1 nand4_1 4 nor4_1 2 nand2_1 2 nor2_1 2 inv_2 2 buf_4 2
+  a21oi_1 1 o21ai_1 1 xor2_1 1 mux2_1 1 diode_2 2 conb_1 1}
+array set found {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {^spare_(repeater_[a-z]+_[0-9]+|[a-z0-9]+)_} $name -> group] } {
+    continue
+  }
+  set master [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]]
+  lappend found($group) $master
+  if { ![$inst isPlaced] } {
+    fail "spare $name is not placed"
+  }
+  if { [string match "s*df*" $master] } {
+    set clock [[$inst findITerm CLK] getNet]
+    if { $clock eq "NULL" || [$clock getSigType] ne "CLOCK" && [llength [$clock getBTerms]] == 0 } {
+      fail "spare flop $name has no clock"
+    }
+    if { [[$inst findITerm SCD] getNet] eq "NULL" || [[$inst findITerm SCE] getNet] eq "NULL" } {
+      fail "spare flop $name is in no scan chain"
+    }
+    continue
+  }
+  if { ![$inst isDoNotTouch] } {
+    fail "spare $name is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $master ne "conb_1" && $net ne "NULL" } {
+      fail "spare $name drives [$net getName]"
+    }
+    if { [$iterm isInputSignal] && $master ne "diode_2" } {
+      set driver [expr { $net eq "NULL" ? "NULL" : [$net getFirstOutput] }]
+      if { $driver eq "NULL" || ![string match "*conb_1" [[[$driver getInst] getMaster] getName]] } {
+        fail "spare $name pin [[$iterm getMTerm] getName] is not on a tie cell"
+      }
+    }
+  }
+}
+set groups 0
+set pairs 0
+foreach group [array names found] {
+  array unset count
+  foreach master $found($group) {
+    incr count($master)
+  }
+  if { [string match "repeater_*" $group] } {
+    set expected {buf_4 2 conb_1 1}
+    incr pairs
+  } else {
+    set expected $mix
+    if { $group eq "ring" } {
+      dict incr expected sdfrtp_1
+    }
+    incr groups
+  }
+  if { [lsort -stride 2 [array get count]] ne [lsort -stride 2 $expected] } {
+    fail "spare group $group holds [lsort -stride 2 [array get count]]"
+  }
+}
+if { $groups != $::env(NUM_SLOPES) + 3 || $pairs < 24 } {
+  fail "$groups spare groups and $pairs repeater pairs"
+}
+puts "check_placed: $groups spare groups, $pairs repeater pairs"
+
 # every supply reaches every pin on its net
 foreach net {VDD VSS} {
   if { [catch { check_power_grid -net $net } message] || !$message } {

@@ -67,7 +67,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
 
 # clock tree

@@ -194,27 +194,6 @@ foreach net [$block getNets] {
 }
 
 # routed again with the flow's settings, then antennas
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
-set round 0
-while { [check_antennas] > 0 && $round < 3 } {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
-  incr round
-}
-check_antennas -report_file $::env(REPORTS_DIR)/closure_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# The database is written before the extraction, which drops the router's
-# minimum-area patches.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# figures after the round
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+source $::env(HOOKS)/route_tail.tcl
+route_and_fill $::env(REPORTS_DIR)/closure_drc.rpt $::env(REPORTS_DIR)/closure_antennas.log
+report_round

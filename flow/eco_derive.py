@@ -493,6 +493,20 @@ def eco2(netlist, simulator, places, patch, args, names):
         bank = rf"lane\[{lane}\]\.bank/"
         photon = register(bank + r"photon_2\$\S*")
         near = places[photon]
+
+        # From release 1.2 the base keeps the event register, so only its
+        # buffer is added.
+        kept = netlist.register_q(bank + r"sat_event\$\S*")
+        if kept:
+            if len(kept) != 1:
+                raise DeriveError(f"lane {lane} has {len(kept)} event registers")
+            event_q = list(kept.values())[0]
+            event_far = patch.net(f"eco2_event_far_{lane}")
+            patch.cell("sky130_fd_sc_hd__buf_4", f"eco2_event_buffer_{lane}", {"A": event_q, "X": event_far}, near)
+            events.append(event_far)
+            report["banks"][lane] = {"kept": netlist.driver[event_q][0], "cells": 1}
+            continue
+
         half = simulator.value(q(bank + r"half_2\$\S*"))
         hit_last = simulator.value(q(bank + r"hit_last\$\S*"))
         hit_older = simulator.value(q(bank + r"hit_older\$\S*"))

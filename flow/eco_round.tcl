@@ -34,12 +34,17 @@ set patch_cells [dict create]
 foreach inst $eco::added {
   dict set patch_cells [$inst getName] 1
 }
-foreach inst $base_cells {
-  $inst setDoNotTouch 1
+set held_cells {}
+foreach inst [$block getInsts] {
+  if { [dict exists $base_names [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
 }
+set held_nets {}
 set open_nets 0
 foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
+  if { [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] } {
     continue
   }
   set open [expr { [$net getSigType] ne "CLOCK" }]
@@ -53,6 +58,7 @@ foreach net [$block getNets] {
     incr open_nets
   } else {
     $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
 utl::report "eco: $open_nets nets open to repair"
@@ -69,11 +75,13 @@ repair_timing -hold -verbose -hold_margin 0.05
 
 source $::env(HOOKS)/padding.tcl
 detailed_placement
-foreach inst $base_cells {
+foreach inst $held_cells {
   $inst setDoNotTouch 0
+}
+foreach inst $base_cells {
   $inst setPlacementStatus PLACED
 }
-foreach net [$block getNets] {
+foreach net $held_nets {
   $net setDoNotTouch 0
 }
 check_placement -verbose
@@ -103,26 +111,7 @@ foreach net [$block getNets] {
 }
 utl::report "eco: wires of $rerouted nets removed"
 
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-set round 0
-while { [check_antennas] > 0 && $round < 3 } {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-  incr round
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# written before the extraction, which drops the router's minimum-area patches
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
+source $::env(HOOKS)/route_tail.tcl
+route_and_fill $::env(REPORTS_DIR)/eco_drc.rpt $::env(REPORTS_DIR)/eco_antennas.log
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_round

@@ -2,6 +2,21 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Each bank's saturation event register has no load until ECO 2, and the
+# floorplan's dead-logic sweep would remove it. It is kept, so that the event
+# is built and timed in the base, and a metal-only stepping only joins its
+# output.
+set kept 0
+foreach inst [$block getInsts] {
+  if { [string match "lane*.bank/sat_event*" [string map {\\ ""} [$inst getName]]] } {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if { $kept != $::env(NUM_SLOPES) } {
+  utl::error FLW 903 "found $kept saturation event registers, expected $::env(NUM_SLOPES)"
+}
+
 # cell and macro area, with every flop already swapped for its scan twin
 set cell_area 0.0
 set macro_area 0.0

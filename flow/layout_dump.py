@@ -14,15 +14,17 @@ def microns(box):
 
 
 shapes = {"die": microns(block.getDieArea()), "core": microns(block.getCoreArea()),
-          "macros": [], "cells": [], "clock": [], "pins": []}
+          "macros": [], "cells": [], "clock": [], "spares": [], "pins": []}
 
-# macros, cells and clock buffers
+# macros, cells, clock buffers and spare cells
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.getType() == "BLOCK":
         shapes["macros"].append(microns(inst.getBBox()))
     elif inst.isPlaced() and master.getType() == "CORE":
         kind = "clock" if master.getName().startswith("sky130_fd_sc_hd__clkbuf") else "cells"
+        if inst.getName().startswith("spare_"):
+            kind = "spares"
         shapes[kind].append(microns(inst.getBBox()))
 
 # signal pins

@@ -13,11 +13,11 @@ top = layout.create_cell("ixia_sfp")
 
 # one layer for each kind, drawn in this order
 colors = {"die": 0x606060, "core": 0xb0b0b0, "macros": 0x3050d0, "cells": 0x30a030,
-          "clock": 0xf0c000, "pins": 0xff3030}
+          "clock": 0xf0c000, "spares": 0xff40ff, "pins": 0xff3030}
 for number, kind in enumerate(colors, start=1):
     layer = layout.layer(number, 0)
     boxes = [shapes[kind]] if kind in ("die", "core") else shapes[kind]
-    grow = 8.0 if kind == "pins" else 0.0
+    grow = {"pins": 8.0, "spares": 4.0}.get(kind, 0.0)
     for box in boxes:
         top.shapes(layer).insert(db.DBox(box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow))
 

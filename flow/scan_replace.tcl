@@ -1,3 +1,11 @@
+# the saturation event registers, kept through the dead-logic sweep, take
+# scan flops as any other register
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match "lane*.bank/sat_event*" [string map {\\ ""} [$inst getName]]] } {
+    $inst setDoNotTouch 0
+  }
+}
+
 set_dft_config -clock_mixing no_mix
 scan_replace
 

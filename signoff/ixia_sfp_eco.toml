@@ -15,8 +15,8 @@ gds = "build/ixia_sfp/results/sky130hd/ixia_sfp/eco$revision/6_final.gds"
 [frozen]
 start = "build/ixia_sfp/results/sky130hd/ixia_sfp/closure/6_final.odb"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["lane*.bank/sat_event*", "ring/saturation_flag*", "ring/status_hold[29]*"]
-reason = "The saturation flag of ECO 2 adds ten registers, each bank's saturation event, the flag and its status snapshot bit. Each is clocked from the leaf net of the register beside it, so the tree's cells and places are unchanged and only these sinks are new."
+except = ["ring/saturation_flag*", "ring/status_hold[29]*"]
+reason = "The saturation flag of ECO 2 adds two registers, the flag and its status snapshot bit. Each is clocked from the leaf net of the register beside it, so the tree's cells and places are unchanged and only these sinks are new. Each bank's saturation event register is in the base."
 
 # the ECO round's bound on cells added or moved against the base
 [[goal]]

@@ -1,0 +1,2 @@
+source $::env(HOOKS)/spares.tcl
+source $::env(HOOKS)/scan_stitch.tcl

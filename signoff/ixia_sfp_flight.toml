@@ -1,0 +1,29 @@
+include = "signoff/ixia_sfp.common.toml"
+design = "design_flight.json"
+
+[files]
+synth = "build/eco/synth_flight/results/sky130hd/ixia_sfp/base/1_2_yosys.v"
+odb = "build/ixia_sfp/results/sky130hd/ixia_sfp/flight/6_final.odb"
+gds = "build/ixia_sfp/results/sky130hd/ixia_sfp/flight/6_final.gds"
+
+[frozen]
+start = "build/ixia_sfp/results/sky130hd/ixia_sfp/closure/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
+except = ["flight_*", "spare_*_low", "spare_*_high"]
+reason = "The flight stepping is a metal-only change of the base's masks. ECO 2 is made from the base's kept saturation event registers and its spare cells, which stay where they are, so only mcon, met1 to met4 and the vias between them change, and only on the nets whose pins the stepping changes: the new nets (flight_*), the tie nets of the spares that it takes (spare_*_low, spare_*_high) and the existing nets that gain a load. The wiring of every other net, the clock nets included, is kept."
+
+# a stepping adds and moves no cell, the spares it uses included
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the status snapshot bit of the saturation flag is a spare flop outside ring/status_hold
+[[crossing]]
+scheme = "qualified"
+from = ["spare_ring_enable_flop"]
+reason = "The spare flop holds the saturation flag's bit of the status snapshot. It is loaded with the other bits of ring/status_hold, once, before the acknowledge rises, and held until the next request, and the ring loads it into the shift register only once the synchronized acknowledge is seen."
