@@ -197,9 +197,13 @@ foreach { group patterns } $groups {
     [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $count]
 }
 
-# Repeater pairs every 300 um along the channel's centre line and both its
-# edges. The centre line's pairs stand 24 um north of it, clear of the clock
-# trunk that the tree builder lays from the west clock pin along the line.
+# Repeater pairs along the channel's centre line and both its edges. The
+# eight saturation events of a metal-only ECO meet in the ring's group in the
+# south-west corner, with no stretch over 600 um, so the south edge has a pair
+# every 150 um, which puts four pairs within reach of that group. The centre
+# line's pairs, every 250 um, let a net from the north row cross the channel
+# in two stretches; they stand 24 um north of the line, clear of the clock
+# trunk that the tree builder lays from the west clock pin along it.
 set south_top [$core yMin]
 set north_bottom [$core yMax]
 foreach inst [$block getInsts] {
@@ -215,11 +219,11 @@ foreach inst [$block getInsts] {
   }
 }
 set margin [expr { 12 * $dbu }]
-set lines [list centre [expr { ($south_top + $north_bottom) / 2 + 24 * $dbu }] \
-  north [expr { $north_bottom - $margin }] south [expr { $south_top + $margin }]]
-set pitch [expr { 300 * $dbu }]
+set lines [list centre [expr { ($south_top + $north_bottom) / 2 + 24 * $dbu }] 250 \
+  north [expr { $north_bottom - $margin }] 300 south [expr { $south_top + $margin }] 150]
 set pairs 0
-foreach { line y } $lines {
+foreach { line y pitch } $lines {
+  set pitch [expr { $pitch * $dbu }]
   set k 0
   for { set x [expr { [$core xMin] + $pitch / 2 }] } { $x < [$core xMax] } { incr x $pitch } {
     set low [odb::dbNet_create $block spare_repeater_${line}_${k}_low]
