@@ -58,3 +58,76 @@ flight-synth: flight-rtl
 	  echo "flight-synth: $$(( $$(date +%s) - start )) s"; \
 	  echo $$hash > $(FLIGHT_WORK)/stamps/synth; \
 	fi
+
+# the stepping on the base's closed database: ECO 2's patch mapped onto the
+# kept event registers, spare cells and existing nets, then only the changed
+# nets routed, with every other net held where it is
+FLIGHT_RESULTS = $(WORK_HOME)/results/sky130hd/$(DESIGN)/flight
+FLIGHT_ROUND := $(abspath build/eco/flight/round)
+FLIGHT_ROUND_INPUTS := flow/eco_dump.tcl flow/flight_derive.py flow/eco_derive.py flow/flight_edit.tcl \
+  flow/eco_edit.tcl flow/flight_patch.tcl flow/flight_route.py flow/flight_route.tcl flow/global_route.tcl \
+  flow/padding.tcl
+FLIGHT_CORES ?= 4
+FLIGHT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(WORK_HOME)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+.PHONY: flight
+flight: closure
+	@mkdir -p $(FLIGHT_WORK)/stamps
+	@hash=$$( (cat $(STAMPS)/closure $(FLIGHT_ROUND_INPUTS)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FLIGHT_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(FLIGHT_WORK)/stamps/flight 2>/dev/null)" ]; then \
+	  echo "flight: inputs unchanged"; \
+	else \
+	  rm -f $(FLIGHT_WORK)/stamps/flight; \
+	  rm -rf $(FLIGHT_ROUND) $(FLIGHT_RESULTS); \
+	  mkdir -p $(FLIGHT_ROUND) $(FLIGHT_RESULTS); \
+	  start=$$(date +%s); \
+	  ECO_START=$(CLOSURE_RESULTS)/6_final.odb ECO_WORK=$(FLIGHT_ROUND) openroad -no_init -no_splash -exit \
+	    flow/eco_dump.tcl > $(FLIGHT_ROUND)/dump.log 2>&1 \
+	    || { echo "flight: the base's database could not be read, see $(FLIGHT_ROUND)/dump.log"; exit 1; }; \
+	  python3 flow/flight_derive.py --netlist $(FLIGHT_ROUND)/start.v --places $(FLIGHT_ROUND)/places.txt \
+	    --liberty $(ECO_LIBERTY) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    --edits $(FLIGHT_ROUND)/edits.tcl --report $(FLIGHT_ROUND)/flight.json; \
+	  FLIGHT_START=$(CLOSURE_RESULTS)/6_final.odb FLIGHT_WORK=$(FLIGHT_ROUND) openroad -no_init -no_splash -exit \
+	    flow/flight_patch.tcl 2>&1 | tee $(FLIGHT_ROUND)/patch.log; \
+	  HOOKS=$(abspath flow) openroad -python -no_splash flow/flight_route.py $(FLIGHT_ROUND)/flight.odb \
+	    $(FLIGHT_ROUND)/changed_nets.txt $(FLIGHT_RESULTS)/6_1_fill.odb $(foreach lef,$(FLIGHT_LEFS),--lef $(lef)) \
+	    --source $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --source $(abspath flow/global_route.tcl) \
+	    --threads $(FLIGHT_CORES) --work $(FLIGHT_ROUND)/route; \
+	  cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(FLIGHT_RESULTS)/6_1_fill.sdc; \
+	  $(ORFS) FLOW_VARIANT=flight do-6_report do-gds; \
+	  echo "flight: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
+	  echo $$hash > $(FLIGHT_WORK)/stamps/flight; \
+	fi
+
+# sign-off of the stepping: its scan chains shifted, the wiring of every net
+# it leaves unchanged compared with the base's, its masks compared layer by
+# layer with the base's GDS, then every check with the base's limits
+FLIGHT_MASKS := mcon met1 via met2 via2 met3 via3 met4
+
+.PHONY: signoff-flight flight-compare handoff-flight check-abutment-flight release-flight
+flight-compare: flight
+	python3 flow/flight_except.py --changed $(FLIGHT_ROUND)/changed_nets.txt --config signoff/ixia_sfp_flight.toml
+	openroad -python -no_splash -exit flow/compare_layout.py $(CLOSURE_RESULTS)/6_final.odb $(FLIGHT_RESULTS)/6_final.odb \
+	  --held $(FLIGHT_ROUND)/changed_nets.txt 2>&1 | tee $(FLIGHT_ROUND)/compare_layout.log
+	$(PYTHON_EXE) flow/compare_gds.py $(CLOSURE_RESULTS)/6_final.gds $(FLIGHT_RESULTS)/6_final.gds \
+	  --allow $(FLIGHT_MASKS) 2>&1 | tee $(FLIGHT_ROUND)/compare_gds.log
+
+signoff-flight: flight flight-synth flight-xprop flight-compare check-abutment-flight
+	python3 tests/scan/scan_sim.py --results $(FLIGHT_RESULTS) --build build/scan_flight
+	signoff run signoff/ixia_sfp_flight.toml -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff_flight.log
+	@tail -n 1 build/signoff_flight.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
+
+handoff-flight: flight
+	$(call handoff_views,flight,$(WORK_HOME)/handoff_flight)
+
+check-abutment-flight: handoff-flight
+	python3 flow/check_abutment.py $(WORK_HOME)/handoff_flight/$(DESIGN).lef \
+	  --tech-lef "$$($(ORFS) -s print-TECH_LEF | sed 's/^TECH_LEF: //')"
+
+release-flight: flight
+	@mkdir -p build/signoff/release
+	python3 tests/scan/scan_sim.py --results $(FLIGHT_RESULTS) --build build/scan_flight
+	signoff run signoff/ixia_sfp_flight.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release/ixia_sfp_flight 2>&1 \
+	  | tee build/release_flight.log
+	@tail -n 1 build/release_flight.log | grep -q "^SIGNOFF PASS"

@@ -15,6 +15,7 @@ UTILIZATION_TOLERANCE = 1.0
 TOP_EDGE_GRID = (6.9, 1.5)
 CHIP_PITCH = 39.44
 CHIP_PHASE = {"VDD": 25.72, "VSS": 6.00}
+SPARE_REACH = 50
 SRAM_SUPPLY = {"VDD": "vccd1", "VSS": "vssd1"}
 MEAN_HOP_LIMIT = 50.0
 
@@ -479,6 +480,7 @@ def check_scan(block):
     return flops, domain
 
 
+
 def check_ring_corner(block, flops, domain):
     fifo, banks = srams(block)
     slopes = int(os.environ.get("NUM_SLOPES", "8"))
@@ -487,11 +489,20 @@ def check_ring_corner(block, flops, domain):
         check(False, "ring corner: no south row")
         return
     corner = first_south[0].getBBox()
-    ring = [name for name, clock in domain.items() if clock == "ring_clk"]
+    ring = [name for name, clock in domain.items() if clock == "ring_clk" and not name.startswith("spare_")]
     outside = [name for name in ring
                if flops[name].getBBox().xMax() > corner.xMin() or flops[name].getBBox().yMin() > corner.yMax()]
     check(ring and not outside, "ring_clk flops in the south-west corner under the FIFO (%d of %d outside%s)" % (
         len(outside), len(ring), (": " + " ".join(outside[:4])) if outside else ""))
+
+    # The ring's spare group stands beside the status snapshot, on the
+    # corner's north side, so its ring_clk flop may lie just outside it.
+    reach = SPARE_REACH * block.getDbUnitsPerMicron()
+    spares = [name for name, clock in domain.items() if clock == "ring_clk" and name.startswith("spare_")]
+    far = [name for name in spares
+           if flops[name].getBBox().xMax() > corner.xMin() + reach or flops[name].getBBox().yMin() > corner.yMax() + reach]
+    check(spares and not far, "spare ring_clk flops within %d um of the south-west corner (%d of %d farther%s)" % (
+        SPARE_REACH, len(far), len(spares), (": " + " ".join(far)) if far else ""))
 
 
 def main():

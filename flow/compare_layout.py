@@ -55,9 +55,53 @@ def write(path, folder, name):
     return sections(out)
 
 
+def held(first, second, changed):
+    """Every net outside the changed list keeps its wiring; clock nets first."""
+    nets_first = items(first.get("NETS", []))
+    nets_second = items(second.get("NETS", []))
+    unknown = sorted(changed - set(nets_first) - set(nets_second))
+    for name in unknown:
+        print("FAIL     changed net %s is in neither database" % name)
+    failures = len(unknown)
+    for kind in ("clock", "signal"):
+        equal = 0
+        total = 0
+        for name in sorted(set(nets_first) | set(nets_second)):
+            if name in changed:
+                continue
+            lines = nets_first.get(name) or nets_second.get(name)
+            if ("+ USE CLOCK" in " ".join(lines)) != (kind == "clock"):
+                continue
+            total += 1
+            if nets_first.get(name) == nets_second.get(name):
+                equal += 1
+            else:
+                print("FAIL     unchanged %s net %s differs" % (kind, name))
+                failures += 1
+        print("held     %d of %d %s nets outside the changed list are the same" % (equal, total, kind))
+    same = sum(1 for name in changed if name in nets_first and nets_first.get(name) == nets_second.get(name))
+    print("changed  %d nets listed, %d only in the second, %d the same in both" % (
+        len(changed), sum(1 for name in changed if name not in nets_first), same))
+    for name in sorted(set(first) | set(second)):
+        if name != "NETS" and first.get(name, []) != second.get(name, []):
+            print("FAIL     section %s differs" % name)
+            failures += 1
+    return failures
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: openroad -python flow/compare_layout.py FIRST.odb SECOND.odb")
+    arguments = sys.argv[1:]
+    listed = None
+    if "--held" in arguments:
+        index = arguments.index("--held")
+        with open(arguments[index + 1]) as lines:
+            listed = {line.strip() for line in lines if line.strip()}
+        if not listed:
+            sys.exit("compare_layout: no nets in " + arguments[index + 1])
+        del arguments[index:index + 2]
+    if len(arguments) != 2:
+        sys.exit("usage: openroad -python flow/compare_layout.py FIRST.odb SECOND.odb [--held CHANGED_NETS]")
+    sys.argv[1:] = arguments
     with tempfile.TemporaryDirectory() as folder:
         first = write(sys.argv[1], folder, "first")
         second = write(sys.argv[2], folder, "second")
@@ -92,6 +136,15 @@ def main():
             print("         first:  " + line.strip()[:150])
         for line in list((count_second - count_first).elements())[:3]:
             print("         second: " + line.strip()[:150])
+
+
+    if listed is not None:
+        failures = held(first, second, listed)
+        if failures:
+            print("compare_layout: %d differences outside the changed nets" % failures)
+            sys.stdout.flush()
+            os._exit(1)
+        print("compare_layout: every net outside the changed list and every other section is the same")
 
 
 main()
