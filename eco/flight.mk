@@ -131,3 +131,11 @@ release-flight: flight
 	signoff run signoff/ixia_sfp_flight.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release/ixia_sfp_flight 2>&1 \
 	  | tee build/release_flight.log
 	@tail -n 1 build/release_flight.log | grep -q "^SIGNOFF PASS"
+
+# timing of the saturation events, their repeater stages and the flag at ss,
+# in the base (FLIGHT_REPORT_VARIANT=closure) or the stepping
+FLIGHT_REPORT_VARIANT ?= flight
+.PHONY: report-flight
+report-flight:
+	$(ORFS) FLOW_VARIANT=$(FLIGHT_REPORT_VARIANT) run RUN_SCRIPT=$(abspath flow/report_flight.tcl) \
+	  RUN_LOG_NAME_STEM=report_flight

@@ -517,6 +517,8 @@ antenna_report = os.path.join(args.work, "antennas.rpt")
 tcl(design, "check_antennas -verbose -report_file {%s}" % antenna_report)
 log("antennas: %d of %d changed nets break the rule%s" % (
     len(antenna_nets), len(changed), (": " + " ".join(antenna_nets)) if antenna_nets else ""))
+with open(os.path.join(args.work, "antenna_nets.txt"), "w") as listing:
+    listing.write("".join(name + "\n" for name in antenna_nets))
 
 for name in changed:
     net = scratch.findNet(name)
