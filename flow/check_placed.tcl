@@ -113,7 +113,7 @@ foreach group [array names found] {
     incr count($master)
   }
   if { [string match "repeater_*" $group] } {
-    set expected {buf_4 2 conb_1 1}
+    set expected {buf_8 2 conb_1 1}
     incr pairs
   } else {
     set expected $mix

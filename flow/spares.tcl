@@ -14,7 +14,7 @@ set group_cells {
   inv_0 inv_2 inv_1 inv_2 buf_0 buf_4 buf_1 buf_4
   a21oi a21oi_1 o21ai o21ai_1 xor2 xor2_1 mux2 mux2_1 tie conb_1
 }
-set pair_cells { buf_0 buf_4 buf_1 buf_4 tie conb_1 }
+set pair_cells { buf_0 buf_8 buf_1 buf_8 tie conb_1 }
 
 # rows and the sites taken by macros, taps and earlier spares
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -197,7 +197,10 @@ foreach { group patterns } $groups {
     [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $count]
 }
 
-# Repeater pairs along the channel's centre line and both its edges. The
+# Repeater pairs along the channel's centre line and both its edges, of
+# buf_8, whose input has three times the gate area of a buf_4's. A stretch of
+# a metal-only ECO can take no diode, and 500 um of met3 into a buf_4 broke
+# the antenna rule (3,224 against 2,956). The
 # eight saturation events of a metal-only ECO meet in the ring's group in the
 # south-west corner, with no stretch over 600 um, so the south edge has a pair
 # every 150 um, which puts four pairs within reach of that group. The centre
