@@ -157,8 +157,9 @@ early: place
 
 test: bench xprop eco-bench eco-xprop flight-bench flight-xprop ci-flow early
 
-# both revisions: the base, then the ECO revision on the base's closed database
-signoff: signoff-base signoff-eco
+# all three revisions: the base, then the ECO revision and the flight
+# stepping, each on the base's closed database
+signoff: signoff-base signoff-eco signoff-flight
 
 signoff-base: closure xprop window-gating check-floorplan scan-sim check-abutment-base
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee build/signoff.log
@@ -213,7 +214,7 @@ define handoff_views
 endef
 
 .PHONY: handoff handoff-base handoff-eco
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-flight
 
 handoff-base: closure
 	$(call handoff_views,closure,$(WORK_HOME)/handoff)
@@ -224,7 +225,7 @@ handoff-eco: eco2
 # six copies of each revision's abstract in one column at the die pitch, on
 # the chip's met5 grid with its strap in each copy's south margin
 .PHONY: check-abutment check-abutment-base check-abutment-eco
-check-abutment: check-abutment-base check-abutment-eco
+check-abutment: check-abutment-base check-abutment-eco check-abutment-flight
 
 check-abutment-base: handoff-base
 	python3 flow/check_abutment.py $(WORK_HOME)/handoff/$(DESIGN).lef \
@@ -327,7 +328,7 @@ signoff-eco: eco2 eco-xprop check-abutment-eco
 # release: every check of each revision again with the release bars, under
 # which an open item fails; after make signoff, in folders of their own
 .PHONY: release release-base release-eco
-release: release-base release-eco
+release: release-base release-eco release-flight
 
 release-base: closure xprop check-floorplan scan-sim
 	@mkdir -p build/signoff/release

@@ -443,3 +443,104 @@ met1 to met4 and the ECO round's frozen comparison are untouched.
        integration notes say so.
      - ``check-abutment`` reads the symmetry of each revision's written
        abstract in run rel-2
+
+Spare cell review
+-----------------
+
+The spare cells of release 1.2 and the metal-only flight stepping of ECO 2
+were checked once against the requirements, the whole specification and the
+sign-off tool's description of its frozen checks and ECO routing, before the
+scripts were written. A trial of the flight patch on the placed base then
+found a fifth fault, in the repeater pitch, and the flight round on the
+closed base two more. The recomputed figures held: 24 cells a group, under
+0.5% of the cells as spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 37
+     - The event nets of banks 0 to 3 cross the channel to the ring's group
+       in the south-west corner through the centre line's repeaters, beside
+       the ``clk`` trunk. The router moves neighbouring wires and clock
+       trunks whatever their wire type, so the frozen tree's latency and
+       skew change, sign-off's ``clock_tree`` keep compares only cells,
+       places and sinks, and a stepping has no cell left to repair hold.
+     - serious
+     - The stepping is routed in a scratch session from the base's DEF, in
+       which every unchanged net, the clock nets included, is held as
+       special wiring, and the new wiring is spliced into the patched
+       database (``flow/flight_route.py``). The centre line's pairs stand
+       24 um north of the line. ``compare_layout.py --held`` compares the
+       wiring of every unchanged net with the base's, clock nets first.
+     - the flight round of run spares-1 with that comparison, and hold at ff
+       in its sign-off
+   * - 38
+     - A stepping that tapped each bank's selected half for a 16-input AND
+       adds a ``nand4`` pin and 20 to 80 um of wire to 16 nets of the
+       read-increment-write loop, about 40 to 130 ps at ss, on the block's
+       tightest loop, and a stepping can neither resize a driver nor add a
+       buffer.
+     - serious
+     - Each bank's ``sat_event`` register is kept in the base with its output
+       open (held through the floorplan's dead-logic sweep), so the event is
+       built and timed in the base and the stepping joins only its output.
+     - base sign-off timing at ss with the kept registers, and the flight
+       revision's setup at ss, in run spares-1
+   * - 39
+     - With the event computed from the loop, a group's gates were nearly
+       all taken by one 16-input AND, so a group had no room for a second
+       change of the same size.
+     - minor
+     - With the event kept in the base, a bank's share is one buffer. The
+       claim is reduced to room for a small second change.
+     - the flight patch's report in run spares-1 (spares used by group)
+   * - 40
+     - Every spare flop would have been put on the ungated ``clk`` tree, so
+       the ring's group had no flop for a change in the ``ring_clk`` domain.
+     - minor
+     - The ring's group holds a fourth flop on the ``ring_clk`` tree and in
+       the ``ring_clk`` chain.
+     - ``check-placed`` and the scan shift simulation through the ``ring_clk``
+       chain with the spare in it, run spares-1
+   * - 41
+     - With repeater pairs every 300 um on all three lines, only three pairs
+       lie within 600 um of the ring's group, where the eight event nets
+       meet. On the first placed base no more than five of the eight could
+       be repeated to it in stretches of 600 um, and two pairs 300 um apart
+       are 601.2 um apart pin to pin, so a chain going west could skip none.
+     - serious
+     - The south edge has a pair every 150 um and the centre line every
+       250 um (38 pairs). On the placed base of spares-1 all eight nets
+       reach the group with 24 repeaters, and still do in stretches of
+       500 um.
+     - the flight patch's trial on the placed base and the flight round of
+       run spares-1
+   * - 42
+     - A stepping can add no diode, and the antenna rule allows a ``buf_4``
+       input about 450 um of met3 or met4 and about 100 um of met1. The
+       centre line lies 462 um from the south edge, so some legs are longer.
+       On spares-1's closed base four event nets broke the rule: 497 um of
+       met3 into a ``buf_4`` (3,224 against 2,956), 379 um of met2 (436
+       against 400), and a last stretch into the ring's ``nor4`` that a
+       spare diode lifted only to 3,130.
+     - serious
+     - The repeater pairs are ``buf_8``, with three times the gate area.
+       The repeater plan charges legs over 400 um, and the two longest last
+       stretches take the ring's diodes.
+     - the flight round of spares-1 (failing); spares-2, not yet through
+   * - 43
+     - The new mcon vias on the spares' input pins overhang the pins' li1
+       by 5 nm where they land at other access points than the base's tie
+       wiring, so li1 changes (30 slivers, 0.018 um2, in spares-1) and the
+       stepping is no longer metal-only. Sign-off's frozen comparison passes
+       it, and ``compare_gds.py`` fails it.
+     - serious
+     - None yet. Via-in-pin access on li1 left three routing violations
+       that the router did not clear. Open in the run record.
+     - ``make flight-compare`` in spares-1 (failing)

@@ -553,3 +553,46 @@ A ring reset during a capture can leave a snapshot unread, and a flag that it
 took is then lost. The engineering model ships without the saturation flag,
 and the base revision keeps the lowest-index rule until the science team
 approves the tie-break.
+
+Flight stepping
+---------------
+
+The flight model takes ECO 2 alone as a metal-only stepping of the base's
+masks (``ixia_sfp_flight``). Every cell of the base, fill and diodes
+included, stays where it is, and the stepping joins the base's kept event
+registers, spare cells and existing nets in metal. ECO 1 stays an
+all-layer change in the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - ports, pins, outline, supply straps, clock tree
+     - none
+   * - status bit ``P+109`` (bit 237 at 8 slopes)
+     - the sticky saturation flag, as in the ECO revision
+   * - registers
+     - the flag is the ring group's spare ``spare_ring_flop_0`` and its
+       snapshot bit ``spare_ring_enable_flop``, both already on a ``clk``
+       leaf and in a scan chain; the event registers
+       ``lane[k].bank/sat_event`` are in the base
+   * - cells
+     - none added, moved or resized; 52 spares take part (spares-1)
+   * - proof
+     - against the synthesis of the base RTL with ECO 2's patch alone
+       (``signoff/ixia_sfp_flight.toml``, ``make flight-synth``)
+   * - mask set
+     - mcon, met1 to met4 and via to via3 by design. In spares-1 the new
+       vias' li1 enclosures also changed li1 by 30 slivers of 5 nm
+       (``make flight-compare``, runs/spares.rst), so that run's stepping
+       needs the li1 mask too
+   * - views
+     - ``make handoff-flight`` writes them to
+       ``build/ixia_sfp/handoff_flight/``; the abstract's pins, straps and
+       outline are the base's and ``make check-abutment-flight`` passes on it
+
+The flight stepping is not yet signed off: in spares-1 four of its event
+nets break the antenna rule and its li1 differs from the base's
+(runs/spares.rst).

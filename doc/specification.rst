@@ -623,6 +623,100 @@ Placement keeps room near the selector and the ring status for the cells of
 both ECOs. An ECO may add or move at most 300 cells, the clock tree is frozen,
 and new flip-flops join existing clock leaves and scan chains.
 
+Spare cells
+-----------
+
+From release 1.2 the base carries spare cells, so that a small change can be
+made in metal only. They are created after global placement, each group at the
+centre of the registers it serves, and put on free sites before scan stitching
+and the clock tree. They are then held (placement status ``FIRM``), so that
+the function's cells are legalized around them. Spare gates have every input
+on their group's tie cell and their outputs open, and they are dont_touch, as
+are the tie nets. Spare flip-flops are clocked from their clock's port net
+before the tree is built, so the tree builder hangs each on the nearest leaf
+of the ungated tree, and the scan stitcher puts them into the chains of their
+region. Their ``D`` and ``DE`` inputs are tied low and ``RESET_B`` high. The
+antenna diodes stand beside the gates with their pins open.
+
+Each bank's ``sat_event`` register is kept in the base, where it has no load.
+The floorplan's dead-logic sweep would remove it, so it is held through that
+step and takes a scan flop as any other register. The event is then built and
+timed in the base beside the read-increment-write loop, and a stepping only
+joins its output.
+
+=================  ===============  ===========
+cell               master           in a group
+=================  ===============  ===========
+flip-flop          ``sdfrtp_1``     2 (ring: 3)
+flip-flop, enable  ``sedfxtp_1``    1
+4-input NAND       ``nand4_1``      4
+4-input NOR        ``nor4_1``       2
+2-input NAND       ``nand2_1``      2
+2-input NOR        ``nor2_1``       2
+inverter           ``inv_2``        2
+buffer             ``buf_4``        2
+AND-OR-invert      ``a21oi_1``      1
+OR-AND-invert      ``o21ai_1``      1
+XOR                ``xor2_1``       1
+multiplexer        ``mux2_1``       1
+antenna diode      ``diode_2``      2
+tie                ``conb_1``       1
+=================  ===============  ===========
+
+A group holds 24 cells, and the ring's group a fourth flip-flop on the
+``ring_clk`` tree and in the ``ring_clk`` chain. There are eleven groups: one
+against each bank's loop (the bank's ``word_3``, ``half_2`` and ``sat_event``
+registers), one beside the ring's status snapshot (``ring/status_hold``), one
+at the selector and tracker and one at the telemetry queue
+(``gate/entries``).
+
+Repeater pairs (two ``buf_8`` and a ``conb_1``) stand along the central
+channel: every 300 um on its north edge, every 250 um 24 um north of its
+centre line, and every 150 um on its south edge, 12 um inside the channel,
+38 pairs in all. The centre line's pairs stand clear of the clock trunk. The
+south edge is denser than 300 um because the eight saturation events of ECO 2
+meet in the ring's group in the south-west corner. At 300 um on every line
+only three pairs lay within 600 um of that group, and no more than five of
+the eight event nets could be repeated to it in stretches of 600 um. With the
+adopted pitches all eight reach it with 24 repeaters on the placed base, and
+still do with stretches of 500 um.
+
+The pairs are ``buf_8`` and not ``buf_4``, because a stretch of a metal-only
+change can take no new diode. The antenna rule allows a gate about 450 um of
+met3 or met4 from a ``buf_4`` input (side-area ratio 2,956 with the driver's
+diffusion) and about 100 um of met1, and the centre line lies 462 um from the
+south edge, so the repeater plan cannot keep every leg that short. On the
+closed base of spares-1, with ``buf_4`` pairs, four of the flight stepping's
+event nets broke the rule. A ``buf_8`` input has 0.7425 um2 of gate against
+0.2475 um2, three times the wire on every layer.
+
+=====================  ===================================================
+quantity               value
+=====================  ===================================================
+groups                 11 x 24 + 1 = 265 cells
+repeater pairs         38 x 3 = 114 cells
+spare cells            379
+spare cell area        3,655 um2 (3,084 um2 with ``buf_4`` pairs)
+=====================  ===================================================
+
+The spares are counted apart from the function's cells and area in every cell
+figure of the documents. A group takes a change of a few gates and up to three
+registers in its region (four in the ring's), and a net across the channel
+finds a repeater pair within about 150 um of its path. ECO 2 as the flight
+stepping takes from the ring's group the flag (``spare_ring_flop_0``), its
+snapshot bit (``spare_ring_enable_flop``), the OR of the eight events (two
+``nor4`` and a ``nand4``), the clear (``mux2``) and the ring load's gate
+(``a21oi`` and ``inv``), from each bank's group a buffer for its event net,
+and repeaters from the pairs, so the groups keep room for a second change of
+the same size. The two last stretches with the longest legs into the ring's
+group also join its spare diodes. On spares-1's closed base the stepping used
+52 spares, 34 of them repeaters, and its longest stretch was 598 um.
+
+The stepping changes mcon, met1 to met4 and via to via3, and keeps every
+other layer of the base. The new vias on the spares' input pins must stay
+inside the pins' li1 shapes, since an enclosure that overhangs by 5 nm changes
+li1 (spares-1 left 30 such slivers).
+
 Verification
 ------------
 

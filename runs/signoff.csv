@@ -1,18 +1,18 @@
 name,figure,value
 ixia_sfp,bench_stall_cycles_per_frame,293
-ixia_sfp,cell_area_um2,701936
+ixia_sfp,cell_area_um2,706349
 ixia_sfp,core_area_um2,4.87386e+06
 ixia_sfp,die_area_um2,4.96975e+06
-ixia_sfp,excepted_endpoints,5160
+ixia_sfp,excepted_endpoints,5182
 ixia_sfp,exceptions,10
-ixia_sfp,hold_slack_ns,0.103067
+ixia_sfp,hold_slack_ns,0.065415
 ixia_sfp,max_delays_ns,12.5
 ixia_sfp,period_ns,12.5
-ixia_sfp,power_mw,96.8949
-ixia_sfp,setup_slack_ns,0.486894
+ixia_sfp,power_mw,97.4888
+ixia_sfp,setup_slack_ns,0.560593
 ixia_sfp,synth_cells,80145
-ixia_sfp,timed_endpoints,48433
-ixia_sfp,wire_length_um,2.87885e+06
+ixia_sfp,timed_endpoints,48552
+ixia_sfp,wire_length_um,2.88257e+06
 ixia_sfp_eco,bench_stall_cycles_per_frame,293
 ixia_sfp_eco,cell_area_um2,704478
 ixia_sfp_eco,core_area_um2,4.87386e+06

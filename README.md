@@ -25,6 +25,17 @@ Setup and hold in both modes at every corner, slew and capacitance,
 equivalence, the RTL comparison, gate-level simulation, crossings, routing,
 antenna, DRC, LVS, power, IR drop and the outline's die area pass.
 
+Release 1.2 is in progress (runs/spares.rst). The base now carries 379
+spare cells in eleven groups and 38 repeater pairs, and keeps each bank's
+saturation event register, so that ECO 2 can be made in metal only as a
+third revision, the flight stepping `ixia_sfp_flight`. The run spares-1 built
+that base through sign-off at commit 2af5858 (`SIGNOFF OPEN`, 28 passed,
+mutants open as in release 1.1) and routed the flight stepping on it with
+every other net held: no cell added or moved, every unchanged net's wiring
+the base's, but four event nets break the antenna rule and li1 changed by
+30 slivers of 5 nm. The repeater pairs are `buf_8` from commit 057d904 for
+that reason, and the release run of all three revisions is still to come.
+
 The ECO revision adds the cross-slope tie-break and the sticky saturation
 flag on the closed database (254 cells added), rebuilt by the same run on
 release 1.1's base. Each ECO is proved against its patched RTL, and the
@@ -71,6 +82,26 @@ SRAM timing and power rest on its typical Liberty view, derated by 10% for
 timing, and are estimates. Sign-off adds the specification's 3 mW per SRAM to
 the 3.09 mW that the view gives each macro on the workload, so 27 mW of the
 96.9 mW and of the IR drop's load is that allowance (runs/ir_sram.rst).
+
+## Release 1.2 in progress
+
+Figures of the run spares-1 (runs/spares.rst): the base at commit 2af5858,
+its sign-off at 95e9580, the flight round at 5e4807b, with `buf_4` repeater
+pairs. Spare cells are counted apart.
+
+| target | specification | measured | status |
+|---|---|---|---|
+| spare cells | about 350, under 0.5%, area apart | 379 cells, 3,084 um2 of 706,349 um2 (0.44%) | met |
+| base sign-off | every check but mutants as in release 1.1 | `SIGNOFF OPEN`, 28 passed, mutants 25 of 30 | open (mutants) |
+| base setup, hold | as release 1.1 | +0.561 ns at ss, +0.065 ns at ff | met |
+| kept event registers | timed in the base | `sat_event` D +6.055 ns, loop +5.008 ns at ss | met |
+| scan with spares | every chain shifts | 8 chains of 1,271 and one of 489, scan simulation passes | met |
+| abutment | `make check-abutment` | base abstract passes | met |
+| flight: cells | none added or moved | 0 added, 0 moved, 52 spares used | met |
+| flight: unchanged wiring | every unchanged net held, clock nets first | 1,228 clock and 82,818 signal nets the same as the base's | met |
+| flight: masks | mcon, met1 to met4, via to via3 | li1 too (30 slivers of 5 nm at new vias) | missed |
+| flight: antenna | clean | 4 event nets over the rule | missed |
+| ECO revision on the new base | `make eco` | not run to the end (stopped for the repeater change) | open |
 
 ## RTL freeze
 
@@ -143,6 +174,18 @@ Closed:
   the ECO revision passing every sign-off check but mutants (runs/eco.rst)
 - integration notes for the chip team (doc/integration.rst) with one own
   static IR estimate at the SRAMs' workload power (runs/ir_sram.rst)
+- spare cells in the base (doc/specification.rst, *Spare cells*): eleven
+  groups and 38 repeater pairs made after global placement by
+  `flow/spares.tcl`, checked by `check-placed`, on the scan chains and clock
+  leaves, and each bank's `sat_event` kept; the base with them signed off as
+  release 1.1 was (spares-1)
+- the flight round (`make flight`): ECO 2 mapped onto the spares with no
+  cell added or moved, routed in a scratch session with every other net held
+  and spliced into the base, and compared net by net and mask by mask with
+  the base (`make flight-compare`); the flight RTL and bench patches pass the
+  bench and the four-state check (`make flight-bench`, `make flight-xprop`)
+- the routing, antenna and fill steps of the closure and ECO rounds are one
+  file, `flow/route_tail.tcl`
 
 Open:
 - mutants: 25 of 30 caught against a bar of 26 after three attempts at
@@ -156,9 +199,16 @@ Open:
   fails both on that check
 - `make window-gating` joined `make signoff-base` after rel-2's commit, so
   rel-2's `make signoff` did not run it; it was run on its own and passes
-- the routing, antenna and fill steps at the end of `flow/eco_round.tcl`
-  repeat those of `flow/eco_closure.tcl`; the base's scripts stay unchanged
-  after the ECO, so the two are not shared
+- the flight stepping (runs/spares.rst): in spares-1 four event nets break
+  the antenna rule, which no diode may mend in a metal-only change, and the
+  new vias' li1 enclosures changed li1 by 30 slivers of 5 nm, so its mask
+  set holds li1 and `make flight-compare` fails. The repeater pairs are
+  `buf_8` since commit 057d904 for the first, whose run spares-2 is not
+  through; the second needs the new vias inside the spares' pins or at the
+  tie wiring's access points
+- release 1.2: the ECO revision rebuilt on the base with spares, `make
+  release` and `make handoff` of all three revisions, and one `make signoff`
+  of all three from a clean checkout have not run
 
 ## Use
 
@@ -173,8 +223,9 @@ Test command (what CI runs):
 
 It runs the bench with coverage and mutants through `signoff run --only`, the
 four-state check, the patched bench and the four-state check on the RTL with
-both ECO patches, the flow through placement with its checks, and `signoff
-run --early` on the placed database.
+both ECO patches and on the flight RTL, the flow through placement with its
+checks (the spare cells among them), and `signoff run --early` on the placed
+database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (GDS), `closure` (the repair round on the routed database), `report-place`,
@@ -200,6 +251,13 @@ The ECO revision is built beside the base:
 | `make signoff-eco` | ECO 1's proof, the ECO revision's sign-off (`signoff/ixia_sfp_eco.toml`) and its scan shift simulation |
 | `make release` | after `make signoff`, every check of each revision again under the release bars (`signoff run --release`), in which an open item fails; `release-base` and `release-eco` run one revision each |
 | `make handoff` | the views of both revisions, `handoff/` and `handoff_eco/`: GDS, LEF, Liberty at ss, tt and ff (a session each, without port drivers), netlist, SPEF and the resolved SDC of both modes |
+| `make flight-rtl` | applies ECO 2's flight patches (`eco/flight_*.patch`) to copies of `rtl/` and `tb/` in `build/eco/rtl2` and `tb2` |
+| `make flight-bench` | runs the flight bench through `signoff/ixia_sfp_flight.toml` (design and bench checks) |
+| `make flight-xprop` | the four-state check on the flight RTL |
+| `make flight-synth` | synthesizes the flight RTL, the reference of the flight revision's proof |
+| `make flight` | the flight stepping on the base's closed database: patch derived onto the spares (`flow/flight_derive.py`), applied with no cell added (`flow/flight_patch.tcl`), changed nets routed with every other net held (`flow/flight_route.py`) |
+| `make flight-compare` | the frozen exceptions against the changed nets (`flow/flight_except.py`), every unchanged net's wiring against the base's (`flow/compare_layout.py --held`) and the masks layer by layer (`flow/compare_gds.py`, which fails on a layer outside mcon, met1 to met4 and via to via3) |
+| `make signoff-flight` | the flight revision's sign-off with `flight-compare`, its abutment check and scan simulation; `handoff-flight`, `check-abutment-flight`, `release-flight` and `report-flight` as for the other revisions |
 
 ## Releases
 
