@@ -115,7 +115,7 @@ flight-compare: flight
 
 signoff-flight: flight flight-synth flight-xprop flight-compare check-abutment-flight
 	python3 tests/scan/scan_sim.py --results $(FLIGHT_RESULTS) --build build/scan_flight
-	signoff run signoff/ixia_sfp_flight.toml -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff_flight.log
+	signoff run signoff/ixia_sfp_flight.toml -j $(SIGNOFF_CORES) --record 2>&1 | tee build/signoff_flight.log
 	@tail -n 1 build/signoff_flight.log | grep -q "^SIGNOFF \(OPEN\|PASS\)"
 
 handoff-flight: flight

@@ -180,3 +180,106 @@ those pins at other access points. A stepping that keeps li1 must land its
 new vias where the tie wiring's vias were, or inside the pins.
 
 The flight sign-off of spares-1 is below (*Flight sign-off*).
+
+Flight sign-off
+---------------
+
+The flight revision of spares-1 was signed off from a checkout of commit
+5e4807b on the same ``build/`` (``make check-abutment-flight``, the scan
+simulation and ``signoff run signoff/ixia_sfp_flight.toml -j 6``), after
+``make flight-compare`` had failed on li1.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ixia_sfp_flight (not signed off): 28 passed; failed: mutants, antenna, record; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equiv
+     - pass: 10,625 registers and 100 outputs proved against the synthesis of
+       the base RTL with ECO 2's patch alone
+   * - frozen
+     - pass, 16 of 16: base layers, placement, clock tree, ports, pins, pin
+       order and outline unchanged; mcon, met1 to met4 and via to via3
+       changed only on the 49 listed names; cells added, removed, resized
+       and moved 0, nets rerouted 96
+   * - goals
+     - ``cells_added`` 0 and ``cells_moved`` 0 (at most 0)
+   * - setup, hold
+     - +0.560 ns at ss, +0.066 ns at ff (base +0.561 and +0.065)
+   * - crossings
+     - pass, with the spare snapshot bit under its own qualified entry
+   * - scan simulation, abutment
+     - every chain shifts; six copies of the flight abstract abut on the
+       chip grid
+   * - antenna
+     - fail, 4 nets (below)
+   * - mutants
+     - 25 of 30, the base's five survivors; the pending row for the flight
+       revision was added after this run
+   * - record
+     - error: ``runs/signoff.csv`` has no row for ``ixia_sfp_flight``;
+       ``make signoff-flight`` records it from the next run on
+
+Sign-off reads the antenna rule more strictly than the router's check where
+a gate's piece of wire reaches the driver only through a higher layer: then
+no diffusion protects it while that layer is etched. ``flight_event_2_1``
+runs 356 um on met4 and then 201 um on met3 into a ``buf_4`` input, and
+sign-off gives the met3 piece a ratio of 1,306 against 400. The others are
+``flight_event_1_1`` (met2, 436 against 400), ``flight_event_4_2`` (met3 into
+the ring's ``nor4`` with a spare diode, 3,377 against 3,130) and one more.
+A ``buf_8`` input divides each ratio by three, which clears all but the
+isolated met3 piece (435 against 400). A spare diode beside each repeater
+input would raise that bar to about 3,000 as well.
+
+Timing of the event nets
+------------------------
+
+The event nets and the flag were timed at ss on the flight database with
+``make report-flight``; the loop and the event registers are unchanged from
+the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, ss unless stated
+     - base (spares-1)
+     - flight (spares-1)
+   * - read-increment-write loop (``word_3`` D, lane 4)
+     - +5.008 ns
+     - +4.992 ns
+   * - ``sat_event`` D (lane 7)
+     - +6.055 ns
+     - +6.054 ns
+   * - saturation flag D
+     - spare, tied
+     - +6.476 ns
+   * - saturation flag D, hold at ff
+     -
+     - +0.472 ns
+   * - snapshot bit D, setup and hold at ff
+     - spare, tied
+     - +10.371 ns, +0.283 ns
+
+The worst event path runs from lane 3's event register through its bank's
+buffer and eight repeaters (0.38 to 0.43 ns a stage, stretches up to 598 um)
+into the ring's ``nor4`` and ``nand4``, and arrives at 8.99 ns of a 16.16 ns
+required time with the clock's latency.
+
+What failed or went unchecked
+-----------------------------
+
+- The flight revision is not signed off: antenna (4 nets), and li1 changed.
+  Via-in-pin access on li1 for the changed nets left three routing
+  violations that 64 iterations did not clear, and was dropped.
+- The ECO revision was not rebuilt on the new base: its first round was
+  stopped at detailed routing, when the repeater pairs had to change.
+  ``flow/eco_derive.py`` now takes the base's event registers (15 cells for
+  ECO 2 on the placed base, against 31), which no round has yet routed.
+- No ``make release`` or ``make handoff`` of any revision, and no clean
+  checkout run. Both runs reused ``build/`` stages; spares-1's place stamp
+  was removed by a make started after the ``buf_8`` commit and restored
+  from the files of 5e4807b, before any stage output changed.

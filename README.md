@@ -97,10 +97,13 @@ pairs. Spare cells are counted apart.
 | kept event registers | timed in the base | `sat_event` D +6.055 ns, loop +5.008 ns at ss | met |
 | scan with spares | every chain shifts | 8 chains of 1,271 and one of 489, scan simulation passes | met |
 | abutment | `make check-abutment` | base abstract passes | met |
+| flight: proof | against the base RTL with ECO 2's patch alone | sign-off's equiv: 10,625 registers and 100 outputs proved | met |
+| flight: frozen | base layers, placement, clock tree, ports, pins, outline kept; only mcon to met4 changed | sign-off's frozen passes (16 of 16), 96 nets rerouted | met |
 | flight: cells | none added or moved | 0 added, 0 moved, 52 spares used | met |
+| flight: timing | base's limits | setup +0.560 ns, hold +0.066 ns; flag +6.476 ns at ss, loop +4.992 ns (base +5.008) | met |
 | flight: unchanged wiring | every unchanged net held, clock nets first | 1,228 clock and 82,818 signal nets the same as the base's | met |
 | flight: masks | mcon, met1 to met4, via to via3 | li1 too (30 slivers of 5 nm at new vias) | missed |
-| flight: antenna | clean | 4 event nets over the rule | missed |
+| flight: antenna | clean | 4 event nets over the rule (`SIGNOFF FAIL` on antenna; mutants and the missing record row also failed) | missed |
 | ECO revision on the new base | `make eco` | not run to the end (stopped for the repeater change) | open |
 
 ## RTL freeze
