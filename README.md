@@ -45,9 +45,11 @@ alone.
 
 ![routed design](runs/6_final.png)
 
-The picture shows the closed design of rel-2: the FIFO and banks 0 to 3 in the north row, banks 4 to 7 in the south row,
-the cells of the photon path in the central channel (clock buffers in
-yellow), inputs and the ring on the west edge and outputs on the east edge.
+The picture shows the closed base of spares-1 (runs/spares.rst): the FIFO
+and banks 0 to 3 in the north row, banks 4 to 7 in the south row, the cells
+of the photon path in the central channel (clock buffers in yellow, spare
+groups and repeater pairs in magenta), inputs and the ring on the west edge
+and outputs on the east edge.
 
 ## Targets
 
