@@ -533,7 +533,8 @@ closed base two more. The recomputed figures held: 24 cells a group, under
      - The repeater pairs are ``buf_8``, with three times the gate area.
        The repeater plan charges legs over 400 um, and the two longest last
        stretches take the ring's diodes.
-     - the flight round of spares-1 (failing); spares-2, not yet through
+     - the flight round of spares-1 (failing); spares-2's flight round
+       (no antenna net, two met1 spacing violations, not signed off)
    * - 43
      - The new mcon vias on the spares' input pins overhang the pins' li1
        by 5 nm where they land at other access points than the base's tie

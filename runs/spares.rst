@@ -32,7 +32,11 @@ Runs
    * - spares-2
      - 057d904
      - placement to closure and ``make flight`` with ``buf_8`` repeater pairs
-     - see *spares-2* below
+       (560 + 177 + 3,195 + 336 + 2,964 s, then the flight round on 8
+       threads)
+     - closure clean (0 routing and antenna violations, own extraction
+       +0.511 / +0.116 ns); flight round with no antenna net, but 2 met1
+       spacing violations, so ``make flight`` failed (*spares-2* below)
 
 The base of spares-1 has repeater pairs of ``buf_4`` every 300 um on the
 north edge, 250 um on the centre line and 150 um on the south edge. The
@@ -235,8 +239,10 @@ sign-off gives the met3 piece a ratio of 1,306 against 400. The others are
 ``flight_event_1_1`` (met2, 436 against 400), ``flight_event_4_2`` (met3 into
 the ring's ``nor4`` with a spare diode, 3,377 against 3,130) and one more.
 A ``buf_8`` input divides each ratio by three, which clears all but the
-isolated met3 piece (435 against 400). A spare diode beside each repeater
-input would raise that bar to about 3,000 as well.
+isolated met3 piece (435 against 400) if the routes were the same. In
+spares-2, with ``buf_8`` pairs, the router's own check finds no changed net
+over the rule; sign-off did not run on it. A spare diode beside each repeater
+input would raise the bar for an isolated piece to about 3,000 as well.
 
 Timing of the event nets
 ------------------------
@@ -271,6 +277,26 @@ The worst event path runs from lane 3's event register through its bank's
 buffer and eight repeaters (0.38 to 0.43 ns a stage, stretches up to 598 um)
 into the ring's ``nor4`` and ``nand4``, and arrives at 8.99 ns of a 16.16 ns
 required time with the clock's latency.
+
+Spares-2
+--------
+
+The base with ``buf_8`` repeater pairs was placed, routed and closed in a
+checkout of 057d904 that reused spares-1's synthesis and floorplan. Its
+closure round ends with 0 routing and 0 antenna violations and, from its own
+extraction, +0.511 ns of setup and +0.116 ns of hold. Its spares take 3,655
+um2. The base was not signed off.
+
+The flight round on it used 52 spares (34 repeaters, longest stretch 599.2 um)
+and held 84,017 nets, and no changed net breaks the antenna rule. The
+detailed router left two met1 spacing violations, each between a new event
+stretch and a held neighbour at a repeater input (``flight_event_0_3``
+against ``lane[0].shear/_2392_``, ``flight_event_6_3`` against the clock net
+``clknet_leaf_387_clk_regs``). The held wire cannot move, and the router did
+not find another access to the ``buf_8`` pin in 64 iterations, so
+``flight_route.py`` failed and no GDS or sign-off of that stepping was made.
+Pairs placed clear of their neighbours' wiring, or a pin access kept from
+the base's tie wiring, would remove both; the second would also keep li1.
 
 What failed or went unchecked
 -----------------------------

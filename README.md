@@ -34,7 +34,10 @@ mutants open as in release 1.1) and routed the flight stepping on it with
 every other net held: no cell added or moved, every unchanged net's wiring
 the base's, but four event nets break the antenna rule and li1 changed by
 30 slivers of 5 nm. The repeater pairs are `buf_8` from commit 057d904 for
-that reason, and the release run of all three revisions is still to come.
+that reason. On that base (run spares-2) the flight round breaks no antenna
+rule, but leaves two met1 spacing violations against held wires, so it has
+no GDS or sign-off yet. The release run of all three revisions is still to
+come.
 
 The ECO revision adds the cross-slope tie-break and the sticky saturation
 flag on the closed database (254 cells added), rebuilt by the same run on
@@ -208,9 +211,11 @@ Open:
   the antenna rule, which no diode may mend in a metal-only change, and the
   new vias' li1 enclosures changed li1 by 30 slivers of 5 nm, so its mask
   set holds li1 and `make flight-compare` fails. The repeater pairs are
-  `buf_8` since commit 057d904 for the first, whose run spares-2 is not
-  through; the second needs the new vias inside the spares' pins or at the
-  tie wiring's access points
+  `buf_8` since commit 057d904 for the first; on that base (spares-2) no
+  changed net breaks the antenna rule, but two event stretches end in met1
+  spacing violations against held neighbours at `buf_8` inputs, so `make
+  flight` fails there. Both that and li1 need the new vias at the base's
+  tie-wiring access points or pairs clear of neighbouring wires
 - release 1.2: the ECO revision rebuilt on the base with spares, `make
   release` and `make handoff` of all three revisions, and one `make signoff`
   of all three from a clean checkout have not run
