@@ -34,6 +34,19 @@ def lef_view(text):
     return result
 
 
+def write_view(path, text):
+    """Write a view only when its text changed, and by renaming, so that a run
+    that reads the views while another make runs this script sees whole files."""
+    if os.path.exists(path):
+        with open(path) as current:
+            if current.read() == text:
+                return
+    partial = "%s.%d" % (path, os.getpid())
+    with open(partial, "w") as target:
+        target.write(text)
+    os.replace(partial, path)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -47,12 +60,10 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     with open(liberty) as source:
         text = liberty_view(source.read())
-    with open(os.path.join(args.out, MACRO + ".lib"), "w") as target:
-        target.write(text)
+    write_view(os.path.join(args.out, MACRO + ".lib"), text)
     with open(lef) as source:
         text = lef_view(source.read())
-    with open(os.path.join(args.out, MACRO + ".lef"), "w") as target:
-        target.write(text)
+    write_view(os.path.join(args.out, MACRO + ".lef"), text)
 
 
 if __name__ == "__main__":
