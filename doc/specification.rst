@@ -713,9 +713,20 @@ group also join its spare diodes. On spares-1's closed base the stepping used
 52 spares, 34 of them repeaters, and its longest stretch was 598 um.
 
 The stepping changes mcon, met1 to met4 and via to via3, and keeps every
-other layer of the base. The new vias on the spares' input pins must stay
-inside the pins' li1 shapes, since an enclosure that overhangs by 5 nm changes
-li1 (spares-1 left 30 such slivers).
+other layer of the base. A via from li1 to met1 draws a 0.17 um square of li1,
+and most pin strips of a cell are 0.17 um wide, so a via that the router sets
+5 nm off a strip's centre changes li1 (spares-1 left 30 such slivers). The
+router also takes a pin's access point from one cell of the same master and
+orientation, so it can set one on or beside a held wire (spares-2 left two
+such met1 spacings). After routing, ``flow/flight_vias.py`` moves each new
+li1 via whose square leaves its pin, or whose pad is too near another shape,
+by the least distance at which the square lies in the pin, met1 and mcon keep
+their spacing and the pad still joins its wire, with a met1 patch over the old
+and new pad where the pad would leave it. A via of the base that the stepping
+removes, and whose square overhung its pin, is drawn again on the pin's new
+net. A spare at whose pin no via fits, or at which the router's check of the
+routed database finds a fault, is passed over, and the patch is derived again,
+for up to five rounds.
 
 Verification
 ------------

@@ -65,8 +65,8 @@ flight-synth: flight-rtl
 FLIGHT_RESULTS = $(WORK_HOME)/results/sky130hd/$(DESIGN)/flight
 FLIGHT_ROUND := $(abspath build/eco/flight/round)
 FLIGHT_ROUND_INPUTS := flow/eco_dump.tcl flow/flight_derive.py flow/eco_derive.py flow/flight_edit.tcl \
-  flow/eco_edit.tcl flow/flight_patch.tcl flow/flight_route.py flow/flight_route.tcl flow/global_route.tcl \
-  flow/padding.tcl
+  flow/eco_edit.tcl flow/flight_patch.tcl flow/flight_route.py flow/flight_vias.py flow/flight_route.tcl \
+  flow/global_route.tcl flow/padding.tcl
 FLIGHT_CORES ?= 4
 FLIGHT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(WORK_HOME)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
@@ -85,15 +85,26 @@ flight: closure
 	  ECO_START=$(CLOSURE_RESULTS)/6_final.odb ECO_WORK=$(FLIGHT_ROUND) openroad -no_init -no_splash -exit \
 	    flow/eco_dump.tcl > $(FLIGHT_ROUND)/dump.log 2>&1 \
 	    || { echo "flight: the base's database could not be read, see $(FLIGHT_ROUND)/dump.log"; exit 1; }; \
-	  python3 flow/flight_derive.py --netlist $(FLIGHT_ROUND)/start.v --places $(FLIGHT_ROUND)/places.txt \
-	    --liberty $(ECO_LIBERTY) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	    --edits $(FLIGHT_ROUND)/edits.tcl --report $(FLIGHT_ROUND)/flight.json; \
-	  FLIGHT_START=$(CLOSURE_RESULTS)/6_final.odb FLIGHT_WORK=$(FLIGHT_ROUND) openroad -no_init -no_splash -exit \
-	    flow/flight_patch.tcl 2>&1 | tee $(FLIGHT_ROUND)/patch.log; \
-	  HOOKS=$(abspath flow) openroad -python -no_splash flow/flight_route.py $(FLIGHT_ROUND)/flight.odb \
-	    $(FLIGHT_ROUND)/changed_nets.txt $(FLIGHT_RESULTS)/6_1_fill.odb $(foreach lef,$(FLIGHT_LEFS),--lef $(lef)) \
-	    --source $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --source $(abspath flow/global_route.tcl) \
-	    --threads $(FLIGHT_CORES) --work $(FLIGHT_ROUND)/route; \
+	  for round in 1 2 3 4 5; do \
+	    python3 flow/flight_derive.py --netlist $(FLIGHT_ROUND)/start.v --places $(FLIGHT_ROUND)/places.txt \
+	      --liberty $(ECO_LIBERTY) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	      --edits $(FLIGHT_ROUND)/edits.tcl --report $(FLIGHT_ROUND)/flight.json \
+	      --avoid $(FLIGHT_ROUND)/passed_over.txt; \
+	    FLIGHT_START=$(CLOSURE_RESULTS)/6_final.odb FLIGHT_WORK=$(FLIGHT_ROUND) openroad -no_init -no_splash -exit \
+	      flow/flight_patch.tcl 2>&1 | tee $(FLIGHT_ROUND)/patch.log; \
+	    if HOOKS=$(abspath flow) openroad -python -no_splash flow/flight_route.py $(FLIGHT_ROUND)/flight.odb \
+	      $(FLIGHT_ROUND)/changed_nets.txt $(FLIGHT_RESULTS)/6_1_fill.odb $(foreach lef,$(FLIGHT_LEFS),--lef $(lef)) \
+	      --source $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --source $(abspath flow/global_route.tcl) \
+	      --threads $(FLIGHT_CORES) --work $(FLIGHT_ROUND)/route; then \
+	      break; \
+	    fi; \
+	    if [ $$round = 5 ] || ! grep -q '^spare_' $(FLIGHT_ROUND)/route/stuck_cells.txt; then \
+	      echo "flight: round $$round failed, see $(FLIGHT_ROUND)/route/flight_route.log"; exit 1; \
+	    fi; \
+	    grep '^spare_' $(FLIGHT_ROUND)/route/stuck_cells.txt >> $(FLIGHT_ROUND)/passed_over.txt; \
+	    echo "flight: round $$round: spares whose pin took no via are passed over: $$(cat $(FLIGHT_ROUND)/passed_over.txt)"; \
+	    mv $(FLIGHT_ROUND)/route $(FLIGHT_ROUND)/route_$$round; \
+	  done; \
 	  cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(FLIGHT_RESULTS)/6_1_fill.sdc; \
 	  $(ORFS) FLOW_VARIANT=flight do-6_report do-gds; \
 	  echo "flight: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \

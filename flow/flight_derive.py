@@ -63,11 +63,14 @@ def read_pins(lef, masters):
 
 
 class Spares:
-    def __init__(self, netlist):
+    def __init__(self, netlist, avoid=()):
         self.netlist = netlist
         self.names = sorted(name for name in netlist.cells if name.startswith("spare_"))
         self.taken = set()
         self.used = set()
+        # spares whose pin took no via in an earlier round (flow/flight_vias.py)
+        self.avoid = set(avoid)
+        self.passed = set()
 
     def cell(self, name):
         if name not in self.netlist.cells:
@@ -91,6 +94,8 @@ class Spares:
 
     def flop(self, group, name):
         full = f"spare_{group}_{name}"
+        if full in self.avoid:
+            raise DeriveError(f"spare {full} took no pin via, and the patch has no other flop for it")
         if not self.free(full, self.ties(group)):
             raise DeriveError(f"spare {full} is already used")
         self.taken.add(full)
@@ -105,6 +110,9 @@ class Spares:
         for name in filter(pattern.fullmatch, self.names):
             if name in self.taken:
                 continue
+            if name in self.avoid:
+                self.passed.add(name)
+                continue
             if self.free(name, ties):
                 if take:
                     self.taken.add(name)
@@ -118,6 +126,9 @@ class Spares:
         for name in self.names:
             match = pattern.fullmatch(name)
             if not match:
+                continue
+            if name in self.avoid:
+                self.passed.add(name)
                 continue
             tie = f"spare_repeater_{match.group(1)}_{match.group(2)}_tie"
             low = self.netlist.cells.get(tie, (None, {}))[1].get("LO")
@@ -308,12 +319,16 @@ def main():
     parser.add_argument("--limit", type=float, default=600.0, help="longest stretch in um")
     parser.add_argument("--run-limit", type=float, default=400.0, help="longest leg of a stretch without a penalty, in um")
     parser.add_argument("--diode-limit", type=float, default=470.0, help="longest leg into the ring's group without a diode")
+    parser.add_argument("--avoid", help="spares to pass over, one a line: those whose pin took no via in an earlier round")
     args = parser.parse_args()
+    avoid = []
+    if args.avoid and Path(args.avoid).exists():
+        avoid = [line.strip() for line in Path(args.avoid).read_text().splitlines() if line.strip()]
 
     functions = read_functions(args.liberty)
     netlist = Netlist(args.netlist, functions)
     places = read_places(args.places)
-    spares = Spares(netlist)
+    spares = Spares(netlist, avoid)
     patch = Patch(netlist, places, args.limit)
 
     # spares of the ring's group
@@ -541,6 +556,7 @@ def main():
         "spares": {cell: patch.spares[cell] for cell in used},
         "registers": {cell: patch.spares[cell] for cell in patch.spares if not cell.startswith("spare_")},
         "spares_used_before": sorted(spares.used),
+        "spares_passed_over": sorted(spares.passed),
         "snapshot_enable": {"net": snapshot[False] or snapshot[True], "complement": snapshot[False] is None},
         "load_status": {"net": load[False] or load[True], "complement": load[False] is None},
         "reused_nets": dict(sorted(patch.reused.items())),

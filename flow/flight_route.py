@@ -2,12 +2,16 @@ import argparse
 import collections
 import hashlib
 import os
+import re
 import subprocess
 import sys
 import time
 
 import odb
 import openroad
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(sys.argv[0])))
+import flight_vias  # noqa: E402
 
 parser = argparse.ArgumentParser(
     prog="openroad -python flow/flight_route.py",
@@ -500,9 +504,9 @@ tcl(design, "detailed_route -output_drc {%s} -verbose 1 %s" % (drc_report, limit
 violations = int(tcl(design, "drt::detailed_route_num_drvs"))
 if not os.path.exists(drc_report):
     fail("the detailed router wrote no report %s" % drc_report)
+# Violations that the router leaves at a pin via are mended below, where the
+# via is moved; the check of the routed database then decides.
 log("detailed route: %d violations (report %s)" % (violations, drc_report))
-if violations:
-    fail("the detailed router left %d violations" % violations)
 check_held("after routing")
 
 # antennas, opens and wire of the changed nets
@@ -555,13 +559,13 @@ output_db = odb.dbDatabase.create()
 odb.read_db(output_db, args.patched)
 output = output_db.getChip().getBlock()
 output_tech = output_db.getTech()
-for name in changed:
-    net = output.findNet(name)
+
+
+def encode(net, statements):
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
-    statements = routing(name, routed_nets[name])
     if not statements:
-        continue
+        return
     rule = net.getNonDefaultRule()
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
@@ -584,8 +588,31 @@ for name in changed:
             elif output.findVia(element[1]) is not None:
                 encoder.addVia(output.findVia(element[1]))
             else:
-                raise ValueError("net %s: via %s is in neither the technology nor the block" % (name, element[1]))
+                raise ValueError("net %s: via %s is in neither the technology nor the block" % (
+                    net.getName(), element[1]))
     encoder.end()
+
+
+final_statements = {name: routing(name, routed_nets[name]) for name in changed}
+for name in changed:
+    encode(output.findNet(name), final_statements[name])
+
+# pin vias kept off the base's li1 and clear of held wires (flow/flight_vias.py)
+step("pin vias")
+base_statements = {name: routing(name, patched_nets[name]) for name in changed}
+net_patches = {}
+for name, lines in patched_nets.items():
+    if name not in changed_set and any("RECT" in line for line in lines):
+        net_patches[name] = [shape[1:] for shape in patches(name, routing(name, lines))]
+for name in changed:
+    net_patches[name] = [shape[1:] for shape in patches(name, final_statements[name])]
+edited, problems, stuck = flight_vias.keep_li1(output, changed, base_statements, final_statements, net_patches, log)
+for problem in problems:
+    fail(problem)
+if stuck:
+    log("%d cells whose pin takes no via: %s" % (len(stuck), " ".join(sorted(stuck))))
+for name in sorted(edited):
+    encode(output.findNet(name), final_statements[name])
 
 odb.write_db(output_db, args.output)
 output_def = os.path.splitext(args.output)[0] + ".def"
@@ -609,7 +636,7 @@ spliced = 0
 for name in changed:
     if connections(output_nets[name]) != connections(patched_nets[name]):
         fail("changed net %s has other connections than in the patched design" % name)
-    if routing(name, output_nets[name]) != routing(name, routed_nets[name]):
+    if routing(name, output_nets[name]) != final_statements[name]:
         fail("changed net %s lost its routing in the splice" % name)
     else:
         spliced += 1
@@ -631,13 +658,40 @@ else:
     markers = []
     with open(drc_check) as lines:
         for line in lines:
+            words = line.split()
             if line.strip().startswith("srcs:"):
-                markers.append([word[4:] for word in line.split()[1:] if word.startswith("net:")])
-    touched = sorted(set(name for names in markers for name in names if name in changed_set))
+                markers.append([[word[4:] for word in words[1:] if word.startswith("net:")], None])
+            elif line.strip().startswith("bbox =") and markers:
+                numbers = [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?", line.split(" on ")[0])]
+                if len(numbers) != 4:
+                    fail("unparsed marker line in %s: %s" % (drc_check, line.strip()))
+                else:
+                    markers[-1][1] = [int(round(number * output.getDbUnitsPerMicron())) for number in numbers]
+    touched = sorted(set(name for names, box in markers for name in names if name in changed_set))
     log("check_drc: %d markers, %d of them on changed nets" % (
-        len(markers), sum(1 for names in markers if set(names) & changed_set)))
+        len(markers), sum(1 for names, box in markers if set(names) & changed_set)))
     if touched:
         fail("check_drc finds faults on changed nets %s" % " ".join(touched))
+    # The router takes a pin's access point from a cell of the same master and
+    # orientation, and so can set it on a held wire. The cells of a changed
+    # net at such a fault are passed over in the patch's next round.
+    reach = output.getDbUnitsPerMicron()
+    for names, box in markers:
+        if box is None:
+            fail("a marker in %s has no box" % drc_check)
+            continue
+        for name in set(names) & changed_set:
+            for iterm in output.findNet(name).getITerms():
+                cell = iterm.getInst().getBBox()
+                if (cell.xMin() - reach <= box[2] and box[0] <= cell.xMax() + reach
+                        and cell.yMin() - reach <= box[3] and box[1] <= cell.yMax() + reach):
+                    stuck.add(iterm.getInst().getName())
+
+# cells at faults, for the patch to pass over in its next round
+with open(os.path.join(args.work, "stuck_cells.txt"), "w") as listing:
+    listing.write("".join(name + "\n" for name in sorted(stuck)))
+if stuck:
+    log("cells at faults, for the patch to pass over: %s" % " ".join(sorted(stuck)))
 
 # report
 total = 0
