@@ -20,7 +20,7 @@ except = [
   "spare_bank2_low", "spare_bank3_low", "spare_bank4_low", "spare_bank5_low", "spare_bank6_low",
   "spare_bank7_low", "spare_repeater_centre_0_low", "spare_repeater_centre_1_low",
   "spare_repeater_centre_2_low", "spare_repeater_centre_3_low", "spare_repeater_centre_4_low",
-  "spare_repeater_centre_6_low", "spare_repeater_north_0_low", "spare_repeater_north_1_low",
+  "spare_repeater_north_0_low", "spare_repeater_north_1_low",
   "spare_repeater_north_2_low", "spare_repeater_north_3_low", "spare_repeater_north_4_low",
   "spare_repeater_north_5_low", "spare_repeater_north_6_low", "spare_repeater_south_10_low",
   "spare_repeater_south_11_low", "spare_repeater_south_13_low", "spare_repeater_south_2_low",
