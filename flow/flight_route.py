@@ -613,6 +613,10 @@ if stuck:
     log("%d cells whose pin takes no via: %s" % (len(stuck), " ".join(sorted(stuck))))
 for name in sorted(edited):
     encode(output.findNet(name), final_statements[name])
+    # joined by wires and vias alone, as extraction sees a net; patches do not count
+    open_terms = unconnected_terms(output.findNet(name))
+    if open_terms:
+        fail("changed net %s is open at %s after its pin vias were moved" % (name, " ".join(open_terms)))
 
 odb.write_db(output_db, args.output)
 output_def = os.path.splitext(args.output)[0] + ".def"

@@ -409,9 +409,13 @@ def keep_li1(block, changed, base_statements, final_statements, patches, log):
         layer, taper, old = final_statements[name][index]
         final_statements[name][index] = (layer, taper, elements)
         if bridge is not None:
-            # a patch of its own on met1; in the via's statement it would lie on li1
+            # a patch of its own on met1 (in the via's statement it would lie
+            # on li1) over both pads, and a wire from the old place to the new
+            # inside it: extraction follows wires and vias, not patches
             final_statements[name].append(("met1", False, [
                 ("point", x, y, None), ("rect", bridge[0] - x, bridge[1] - y, bridge[2] - x, bridge[3] - y)]))
+            points = [(old_x, old_y)] + ([(x, old_y)] if x != old_x and y != old_y else []) + [(x, y)]
+            final_statements[name].append(("met1", False, [("point", px, py, None) for px, py in points]))
             layout.add("met1", bridge, name, new_key)
         item[3], item[4] = x, y
         edited.add(name)
