@@ -452,8 +452,9 @@ were checked once against the requirements, the whole specification and the
 sign-off tool's description of its frozen checks and ECO routing, before the
 scripts were written. A trial of the flight patch on the placed base then
 found a fifth fault, in the repeater pitch, and the flight round on the
-closed base two more. The recomputed figures held: 24 cells a group, under
-0.5% of the cells as spares.
+closed base two more. The recomputed figures held with ``buf_4`` pairs: 24
+cells a group, under 0.5% of the cell area as spares; the ``buf_8`` pairs of
+finding 42 bring that to 0.52%.
 
 .. list-table::
    :header-rows: 1
@@ -532,16 +533,27 @@ closed base two more. The recomputed figures held: 24 cells a group, under
      - serious
      - The repeater pairs are ``buf_8``, with three times the gate area.
        The repeater plan charges legs over 400 um, and the two longest last
-       stretches take the ring's diodes.
-     - the flight round of spares-1 (failing); spares-2's flight round
-       (no antenna net, two met1 spacing violations, not signed off)
+       stretches take the ring's diodes. The spares' area is then 0.52% of
+       the cells' (3,655 um2), over the plan's 0.5%.
+     - the flight round of spares-1 (failing); the flight sign-off of rel-3
+       (antenna passes)
    * - 43
-     - The new mcon vias on the spares' input pins overhang the pins' li1
-       by 5 nm where they land at other access points than the base's tie
-       wiring, so li1 changes (30 slivers, 0.018 um2, in spares-1) and the
-       stepping is no longer metal-only. Sign-off's frozen comparison passes
-       it, and ``compare_gds.py`` fails it.
+     - The new mcon vias on the spares' pins overhang the pins' li1 by 5 nm
+       where the router sets them off a strip's centre, and removed vias of
+       the base's tie wiring take their own overhangs with them, so li1
+       changes (30 slivers, 0.018 um2, in spares-1) and the stepping is no
+       longer metal-only. Sign-off's frozen comparison passes it, and
+       ``compare_gds.py`` fails it. The router also takes a pin's access
+       point from one cell of the same master and orientation, so on
+       spares-2's base it set vias beside or on held wires at three
+       ``buf_8`` pins.
      - serious
-     - None yet. Via-in-pin access on li1 left three routing violations
-       that the router did not clear. Open in the run record.
-     - ``make flight-compare`` in spares-1 (failing)
+     - ``flow/flight_vias.py`` moves each new li1 via to the nearest place
+       where its square lies in the pin and met1 and mcon keep their
+       spacing, joined to its wire by a met1 patch or a short met1 path, and
+       draws again a removed via whose square overhung its pin. A spare at
+       whose pin no via fits, or at which the router's check finds a fault,
+       is passed over and the patch is derived again (three rounds on
+       rel-3's base).
+     - ``make flight-compare`` in spares-1 (failing) and in rel-3 (li1 the
+       same, eight masks changed)

@@ -579,20 +579,27 @@ all-layer change in the ECO revision.
        leaf and in a scan chain; the event registers
        ``lane[k].bank/sat_event`` are in the base
    * - cells
-     - none added, moved or resized; 52 spares take part (spares-1)
+     - none added, moved or resized; 54 spares take part, 36 of them
+       repeaters (rel-3)
    * - proof
      - against the synthesis of the base RTL with ECO 2's patch alone
        (``signoff/ixia_sfp_flight.toml``, ``make flight-synth``)
    * - mask set
-     - mcon, met1 to met4 and via to via3 by design. In spares-1 the new
-       vias' li1 enclosures also changed li1 by 30 slivers of 5 nm
-       (``make flight-compare``, runs/spares.rst), so that run's stepping
-       needs the li1 mask too
+     - mcon, met1, met2, met3, met4, via, via2 and via3: eight masks.
+       ``make flight-compare`` compares the two GDS files layer by layer in
+       rel-3 and finds only these changed; li1 and every layer below it are
+       the base's (runs/release_1_2.rst)
    * - views
      - ``make handoff-flight`` writes them to
        ``build/ixia_sfp/handoff_flight/``; the abstract's pins, straps and
        outline are the base's and ``make check-abutment-flight`` passes on it
 
-The flight stepping is not yet signed off: in spares-1 four of its event
-nets break the antenna rule and its li1 differs from the base's
-(runs/spares.rst).
+The stepping keeps the wiring of every net it does not change: in rel-3 the
+1,226 clock nets and 82,792 signal nets outside its 97 changed nets are the
+same as the base's, item by item in DEF. Its new vias to li1 are set inside
+their pins' li1, and a removed via of the base whose li1 overhung its pin is
+drawn again, so the li1 mask does not change (*Spare cells* in the
+specification).
+
+The flight stepping is not signed off: like the base, its sign-off ends
+``SIGNOFF OPEN`` on mutants alone (runs/release_1_2.rst).

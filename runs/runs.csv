@@ -25,3 +25,6 @@ rel-2 ECO,2026-12-26,1fe4b05,release 1.1: make signoff (ECO revision) and make r
 spares-1 base,2026-12-26,2af5858,base with 379 spare cells and kept event registers: make signoff-base with --record: SIGNOFF OPEN (28 passed; mutants open),+0.561,0,+0.065,0,0,706349,spares.rst
 spares-1 flight,2026-12-26,5e4807b,flight stepping on spares-1's base: make flight and its sign-off: SIGNOFF FAIL (28 passed; antenna 4 nets; mutants and record failed); li1 changed,+0.560,0,+0.066,,0,706349,spares.rst
 spares-2,2026-12-27,057d904,base with buf_8 repeater pairs through closure (not signed off); make flight: 0 antenna nets but 2 met1 spacing violations (failed),+0.511 (own extraction),,+0.116,,2,,spares.rst
+rel-3 base,2026-12-27,1ad5d60,release 1.2: make closure and make signoff-base with --record from a clean clone: SIGNOFF OPEN (28 passed; mutants open); make release-base at eef553b: release bars FAIL on mutants alone,+0.550,0,+0.104,,0,705881,release_1_2.rst
+rel-3 ECO,2026-12-27,1ad5d60,release 1.2: make signoff-eco stopped in ECO 1's detailed routing (violations held at 2 in the preview run on the same base); no ECO database,,,,,,,release_1_2.rst
+rel-3 flight,2026-12-27,35d9078,release 1.2: make flight (three rounds) and make signoff-flight with --record: SIGNOFF OPEN (29 passed; mutants open); make release-flight: release bars FAIL on mutants alone; at eef553b the sign-off had failed parasitics on two nets,+0.549,0,+0.104,,0,705881,release_1_2.rst

@@ -1,18 +1,18 @@
 name,figure,value
 ixia_sfp,bench_stall_cycles_per_frame,293
-ixia_sfp,cell_area_um2,706349
+ixia_sfp,cell_area_um2,705881
 ixia_sfp,core_area_um2,4.87386e+06
 ixia_sfp,die_area_um2,4.96975e+06
-ixia_sfp,excepted_endpoints,5182
+ixia_sfp,excepted_endpoints,5180
 ixia_sfp,exceptions,10
-ixia_sfp,hold_slack_ns,0.065415
+ixia_sfp,hold_slack_ns,0.104001
 ixia_sfp,max_delays_ns,12.5
 ixia_sfp,period_ns,12.5
-ixia_sfp,power_mw,97.4888
-ixia_sfp,setup_slack_ns,0.560593
+ixia_sfp,power_mw,97.3424
+ixia_sfp,setup_slack_ns,0.549645
 ixia_sfp,synth_cells,80145
-ixia_sfp,timed_endpoints,48552
-ixia_sfp,wire_length_um,2.88257e+06
+ixia_sfp,timed_endpoints,48551
+ixia_sfp,wire_length_um,2.87934e+06
 ixia_sfp_eco,bench_stall_cycles_per_frame,293
 ixia_sfp_eco,cell_area_um2,704478
 ixia_sfp_eco,core_area_um2,4.87386e+06
@@ -28,3 +28,17 @@ ixia_sfp_eco,setup_slack_ns,0.487857
 ixia_sfp_eco,synth_cells,80208
 ixia_sfp_eco,timed_endpoints,48493
 ixia_sfp_eco,wire_length_um,2.9259e+06
+ixia_sfp_flight,bench_stall_cycles_per_frame,293
+ixia_sfp_flight,cell_area_um2,705881
+ixia_sfp_flight,core_area_um2,4.87386e+06
+ixia_sfp_flight,die_area_um2,4.96975e+06
+ixia_sfp_flight,excepted_endpoints,5186
+ixia_sfp_flight,exceptions,10
+ixia_sfp_flight,hold_slack_ns,0.103509
+ixia_sfp_flight,max_delays_ns,12.5
+ixia_sfp_flight,period_ns,12.5
+ixia_sfp_flight,power_mw,97.3554
+ixia_sfp_flight,setup_slack_ns,0.549101
+ixia_sfp_flight,synth_cells,80144
+ixia_sfp_flight,timed_endpoints,48559
+ixia_sfp_flight,wire_length_um,2.89603e+06

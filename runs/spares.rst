@@ -79,8 +79,9 @@ queue's ``gate/entries`` enables. In spares-1 the input buffer of
 telemetry group stands inside the queue's cluster. The path was repaired
 after the clock tree and closes with +0.561 ns at sign-off.
 
-``runs/3_place.png`` and ``runs/6_final.png`` show spares-1's placed and
-closed base, with the spares in magenta (``make picture``).
+``runs/3_place.png`` and ``runs/6_final.png`` showed spares-1's placed and
+closed base, with the spares in magenta (``make picture``); since release
+1.2 they show rel-3's, whose pairs are ``buf_8`` (runs/release_1_2.rst).
 
 The clock tree builder put every spare flop on a leaf of its ungated tree,
 the ring's fourth flop on ``clkbuf_1_1__f_ring_clk_regs``. The nearest clock

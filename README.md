@@ -9,46 +9,39 @@ tracker moves the telemetry window toward it. Photons inside the window leave
 on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
-`sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells and full
-scan. Release 1.1 is the run rel-2 (runs/release_1_1.rst): `make signoff`,
-`make release` and `make handoff` rebuilt and judged both revisions from a
-clean checkout at commit 1fe4b05. It puts the met5 supply straps on a
-39.44 um grid that six copies abutting in one column share, which
-`make check-abutment` checks on each revision's abstract. The base revision
-is **not signed off**. Its sign-off ends `SIGNOFF OPEN` with 28 checks passed
-and one open, mutants (25 of 30 against a bar of 26), and the release bars
-fail it on that check alone. Three attempts at better tests
-(runs/mutants.rst) caught none of the five survivors, each of which no input
-sequence at the ports can show; for mutant 1 `make window-gating` proves
-it for the lane.
-Setup and hold in both modes at every corner, slew and capacitance,
-equivalence, the RTL comparison, gate-level simulation, crossings, routing,
-antenna, DRC, LVS, power, IR drop and the outline's die area pass.
+`sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells, 379
+spare cells and full scan. Release 1.2 is the run rel-3
+(runs/release_1_2.rst): from a clean clone, `make closure`, `make
+signoff-base`, `make flight`, `make signoff-flight`, `make release-base`,
+`make release-flight` and `make handoff-base handoff-flight` rebuilt and
+judged the base and the flight stepping: the base at commit 1ad5d60, its
+release bars at eef553b and the flight stepping at 35d9078, whose base
+inputs are all the same. It puts spare cells into the
+base and keeps each bank's saturation event register, so that ECO 2, the
+sticky saturation flag, is made in metal only as a third revision, the
+flight stepping `ixia_sfp_flight`.
 
-Release 1.2 is in progress (runs/spares.rst). The base now carries 379
-spare cells in eleven groups and 38 repeater pairs, and keeps each bank's
-saturation event register, so that ECO 2 can be made in metal only as a
-third revision, the flight stepping `ixia_sfp_flight`. The run spares-1 built
-that base through sign-off at commit 2af5858 (`SIGNOFF OPEN`, 28 passed,
-mutants open as in release 1.1) and routed the flight stepping on it with
-every other net held: no cell added or moved, every unchanged net's wiring
-the base's, but four event nets break the antenna rule and li1 changed by
-30 slivers of 5 nm. The repeater pairs are `buf_8` from commit 057d904 for
-that reason. On that base (run spares-2) the flight round breaks no antenna
-rule, but leaves two met1 spacing violations against held wires, so it has
-no GDS or sign-off yet. The release run of all three revisions is still to
-come.
+No revision is **signed off**. The base's and the flight stepping's
+sign-offs end `SIGNOFF OPEN` with mutants alone open (25 of 30 against a bar
+of 26), and the release bars fail them on that check alone. Three attempts
+at better tests (runs/mutants.rst) caught none of the five survivors, each
+of which no input sequence at the ports can show; for mutant 1 `make
+window-gating` proves it for the lane. Setup and hold in both modes at every
+corner, slew and capacitance, equivalence, the RTL comparison, gate-level
+simulation, crossings, routing, antenna, DRC, LVS, power, IR drop and the
+outline's die area pass in both. The flight stepping adds, moves and resizes
+no cell, keeps the wiring of every net it does not change, the clock nets
+included, and changes only the masks mcon, met1 to met4 and via to via3.
 
-The ECO revision adds the cross-slope tie-break and the sticky saturation
-flag on the closed database (254 cells added), rebuilt by the same run on
-release 1.1's base. Each ECO is proved against its patched RTL, and the
-revision passes every sign-off check but mutants, the same five survivors, so
-it is **not signed off** either and the release bars fail it on mutants
-alone.
+The ECO revision (both ECOs as an all-layer change) was not rebuilt on the
+new base: in a preview run the detailed router of its first round came down
+to two violations and held them for four iterations of five to six minutes,
+and the round was stopped (runs/release_1_2.rst). Its
+last build is release 1.1's (rel-2, commit 1fe4b05, runs/release_1_1.rst).
 
 ![routed design](runs/6_final.png)
 
-The picture shows the closed base of spares-1 (runs/spares.rst): the FIFO
+The picture shows the closed base of rel-3: the FIFO
 and banks 0 to 3 in the north row, banks 4 to 7 in the south row, the cells
 of the photon path in the central channel (clock buffers in yellow, spare
 groups and repeater pairs in magenta), inputs and the ring on the west edge
@@ -56,60 +49,58 @@ and outputs on the east edge.
 
 ## Targets
 
-Figures are from release 1.1, the sign-off run of rel-2 (commit 1fe4b05,
-runs/release_1_1.rst and runs/signoff.csv).
+Figures are from release 1.2, the base's sign-off in rel-3 (commit 1ad5d60,
+runs/release_1_2.rst and runs/signoff.csv); a row marked rel-2 is release
+1.1's figure, which rel-3 did not measure again.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.487 ns | met |
-| setup, shift, ss | 50 ns (20 MHz) | +6.563 ns | met |
-| hold, every mode and corner | 0 | +0.103 ns | met |
-| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival, port skew 0.23 ns | met |
-| clock pins | 150 ps slew at tt | 114 ps worst, skew 0.64 ns, latency 4.22 ns | met |
-| SRAM clock pins | on their banks' branches | inside or within 0.05 ns of its bank's register latencies at the tree stage | met |
-| compare tree stages | 2 ns of setup slack at ss for ECO 1 | 3.15 / 4.55 / 5.22 ns | met |
+| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.550 ns | met |
+| setup, shift, ss | 50 ns (20 MHz) | +9.686 ns | met |
+| hold, every mode and corner | 0 | +0.104 ns | met |
+| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival (4.19 ns at ss), port skew 0.15 ns | met |
+| clock pins | 150 ps slew at tt | 105 ps worst | met |
+| SRAM clock pins | on their banks' branches | inside or within 0.05 ns of its bank's register latencies at the tree stage (rel-2) | met |
+| compare tree stages | 2 ns of setup slack at ss for ECO 1 | 3.15 / 4.55 / 5.22 ns (rel-2) | met |
 | throughput | frame end within 300 cycles | 293 stall cycles per frame (bench) | met |
-| outline | about 3:2, 48% | core 2,719.06 x 1,792.48 um (1.52), 47.9% at the floorplan, 50.7% final | met |
+| outline | about 3:2, 48% | core 2,719.06 x 1,792.48 um (1.52), 47.9% at the floorplan, 51% final | met |
 | pins | inputs and ring west, outputs east | `check-floorplan` | met |
 | layers | signals on met1 to met4 | no signal wire on met5 | met |
 | static IR drop | 3% per rail, 3 mW per SRAM | 0.032% (fed over every met5 pin, 6.09 mW per SRAM) | met |
-| abutment | six copies in one column, north and south edges abutting | all R0 on the chip's 39.44 um met5 grid, `make check-abutment` passes for both revisions | met |
-| power | | 96.9 mW on the sustained workload (estimate) | |
+| abutment | six copies in one column, north and south edges abutting | all R0 on the chip's 39.44 um met5 grid, `make check-abutment` passes for the base and the flight stepping | met |
+| power | | 97.3 mW on the sustained workload (estimate) | |
 | outline goal | die at most 4,970,000 um2 | 4,969,748 um2 | met |
 | routing, DRC, LVS, antenna | clean | 0 router and 0 DRC violations, LVS and antenna pass | met |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over, both modes, every corner | met |
 | coverage | 90% of lines and branches | 99.7% and 99.2% | met |
 | mutants | 26 of 30 | 25 of 30 after three attempts; no port can show the five survivors | open |
-| cells | planned 80,145 synthesized at the frozen RTL (about 38,000 area-mapped) | 80,145 synthesized, 40,859 area-mapped (runs/sizing.rst) | met |
-| clock structure | tree builder's tree from the west pin, SRAM clock pins on their banks' leaves | as specified, latency 4.22 ns, skew 0.64 ns | met |
+| cells | planned 80,145 synthesized at the frozen RTL (about 38,000 area-mapped) | 80,145 synthesized, 40,859 area-mapped (runs/sizing.rst); 379 spare cells apart | met |
+| spare cells | about 350, under 0.5% of the area, counted apart | 379 cells, 3,655 um2 of 705,881 um2 (0.52%): the `buf_8` repeater pairs that the antenna rule asks for put the area over (0.44% with `buf_4`) | area missed |
+| clock structure | tree builder's tree from the west pin, SRAM clock pins on their banks' leaves | as specified | met |
 
 SRAM timing and power rest on its typical Liberty view, derated by 10% for
 timing, and are estimates. Sign-off adds the specification's 3 mW per SRAM to
 the 3.09 mW that the view gives each macro on the workload, so 27 mW of the
-96.9 mW and of the IR drop's load is that allowance (runs/ir_sram.rst).
+97.3 mW and of the IR drop's load is that allowance (runs/ir_sram.rst).
 
-## Release 1.2 in progress
+## Flight stepping
 
-Figures of the run spares-1 (runs/spares.rst): the base at commit 2af5858,
-its sign-off at 95e9580, the flight round at 5e4807b, with `buf_4` repeater
-pairs. Spare cells are counted apart.
+ECO 2 alone as a metal-only stepping of the base (`ixia_sfp_flight`, `make
+flight`, doc/integration.rst *Flight stepping*). Figures are from rel-3
+(commit 35d9078, runs/release_1_2.rst).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| spare cells | about 350, under 0.5%, area apart | 379 cells, 3,084 um2 of 706,349 um2 (0.44%) | met |
-| base sign-off | every check but mutants as in release 1.1 | `SIGNOFF OPEN`, 28 passed, mutants 25 of 30 | open (mutants) |
-| base setup, hold | as release 1.1 | +0.561 ns at ss, +0.065 ns at ff | met |
-| kept event registers | timed in the base | `sat_event` D +6.055 ns, loop +5.008 ns at ss | met |
-| scan with spares | every chain shifts | 8 chains of 1,271 and one of 489, scan simulation passes | met |
-| abutment | `make check-abutment` | base abstract passes | met |
-| flight: proof | against the base RTL with ECO 2's patch alone | sign-off's equiv: 10,625 registers and 100 outputs proved | met |
-| flight: frozen | base layers, placement, clock tree, ports, pins, outline kept; only mcon to met4 changed | sign-off's frozen passes (16 of 16), 96 nets rerouted | met |
-| flight: cells | none added or moved | 0 added, 0 moved, 52 spares used | met |
-| flight: timing | base's limits | setup +0.560 ns, hold +0.066 ns; flag +6.476 ns at ss, loop +4.992 ns (base +5.008) | met |
-| flight: unchanged wiring | every unchanged net held, clock nets first | 1,228 clock and 82,818 signal nets the same as the base's | met |
-| flight: masks | mcon, met1 to met4, via to via3 | li1 too (30 slivers of 5 nm at new vias) | missed |
-| flight: antenna | clean | 4 event nets over the rule (`SIGNOFF FAIL` on antenna; mutants and the missing record row also failed) | missed |
-| ECO revision on the new base | `make eco` | not run to the end (stopped for the repeater change) | open |
+| proof | against the base RTL with ECO 2's patch alone | sign-off's equiv: 10,625 registers, 100 outputs and 513 macro inputs proved against the synthesis of the flight RTL | met |
+| frozen | base layers, placement, clock tree, ports, pins, pin order, outline kept | sign-off's frozen: 16 of 16, 0 changes outside the 48 exceptions | met |
+| cells | none added or moved | 0 added, 0 moved; 54 spares used, 36 of them repeaters | met |
+| unchanged wiring | every net outside the patch held, clock nets first | 1,226 clock and 82,792 signal nets the same as the base's; 97 nets changed, 50 of them new | met |
+| mask set | at most mcon, met1 to met4 and via to via3 | mcon, met1 to met4, via to via3; li1 and every other layer the base's (`make flight-compare`) | met |
+| timing | the base's limits | setup +0.549 ns at ss, hold +0.104 ns (every corner and mode); flag +7.138 ns at ss through eight `buf_8` repeaters, hold +0.482 ns; loop +4.606 ns (base +4.611) | met |
+| antenna, DRC, LVS, parasitics | clean | 0 antenna nets, 0 DRC markers, LVS clean; every net extracted whole | met |
+| scan | every chain shifts, the flag's spare flop in its chain | the scan simulation shifts all nine chains (10,657 flip-flops) | met |
+| abutment | as the base | `make check-abutment-flight` passes | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 passed, mutants 25 of 30 (the base's five survivors); the release bars fail it on mutants alone | open |
 
 ## RTL freeze
 
@@ -130,7 +121,11 @@ Both ECOs of the specification's ECO provisions, the cross-slope tie-break
 the base's closed database, with their RTL and bench patches in `eco/`
 (doc/eco.rst, runs/eco.rst). Figures are from release 1.1, the run rel-2
 (commit 1fe4b05, runs/release_1_1.rst), which rebuilt the base and both ECOs
-from a clean checkout.
+from a clean checkout. They are the ECO revision on release 1.1's base, which
+has no spare cells: on release 1.2's base the ECO revision has not been
+built, since ECO 1's detailed routing did not converge in rel-3 (two
+violations left, runs/release_1_2.rst), and the rows below are not its
+figures.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -145,6 +140,7 @@ from a clean checkout.
 | abutment | as the base | `make check-abutment` passes on the ECO revision's abstract | met |
 | sign-off | SIGNOFF PASS | 29 checks pass; mutants 25 of 30, the base's five survivors (listed in `signoff/pending`) | open |
 | release bars | SIGNOFF PASS | both revisions fail on mutants alone | open |
+| rebuilt on release 1.2's base | `make eco` with both proofs | not built: ECO 1's detailed routing held two violations in a preview run, and the round was stopped | open |
 
 ## Status
 
@@ -160,18 +156,20 @@ Closed:
   pins hung on their banks' leaves, and a scripted closure round on the routed
   database (`make closure`) that repairs slew and capacitance, buffers the far
   SRAM write pins and clears antennas
-- `make signoff` of both revisions from one clean checkout, with the scan
-  shift simulation through all nine chains of each closed database and the
-  abutment check of each abstract, and `make release`, which runs the release
-  bars (rel-2 in runs/release_1_1.rst, rel-1 in runs/release.rst; earlier
-  base runs in runs/signoff_clean.rst)
+- the base and the flight stepping built and judged from one clean clone
+  (rel-3 in runs/release_1_2.rst), with the scan shift simulation through all
+  nine chains of each closed database, the abutment check of each abstract,
+  `make window-gating` and the release bars; both revisions of release 1.1
+  from one clean checkout by `make signoff` (rel-2 in runs/release_1_1.rst,
+  rel-1 in runs/release.rst; earlier base runs in runs/signoff_clean.rst)
 - supply grid on the chip's met5 grid of 39.44 um, whose 46 periods fill the
   die height: six copies abut in one column, all R0, with the grid in phase
   (`make check-abutment`, doc/integration.rst, findings 35 and 36 of
   doc/design_review.rst)
-- hand-off views of both revisions: `make handoff` writes GDS, LEF (R0 only),
-  Liberty at ss, tt and ff (a session each), netlist, SPEF and the resolved
-  SDC of both modes (written in rel-2)
+- hand-off views: `make handoff` writes GDS, LEF (R0 only), Liberty at ss,
+  tt and ff (a session each), netlist, SPEF and the resolved SDC of both
+  modes (the base and the flight stepping in rel-3, the ECO revision in
+  rel-2)
 - RTL freeze with the outline
 - the ECO design (doc/eco.rst), reviewed once with 16 findings taken into it
   (doc/design_review.rst, findings 19 to 34)
@@ -186,39 +184,38 @@ Closed:
   groups and 38 repeater pairs made after global placement by
   `flow/spares.tcl`, checked by `check-placed`, on the scan chains and clock
   leaves, and each bank's `sat_event` kept; the base with them signed off as
-  release 1.1 was (spares-1)
-- the flight round (`make flight`): ECO 2 mapped onto the spares with no
+  release 1.1 was (spares-1, and rel-3 with `buf_8` pairs)
+- the flight stepping (`make flight`): ECO 2 mapped onto the spares with no
   cell added or moved, routed in a scratch session with every other net held
-  and spliced into the base, and compared net by net and mask by mask with
-  the base (`make flight-compare`); the flight RTL and bench patches pass the
-  bench and the four-state check (`make flight-bench`, `make flight-xprop`)
+  and spliced into the base, its new pin vias kept inside their pins' li1 and
+  clear of held wires (`flow/flight_vias.py`), spares whose pins take no via
+  passed over in a further round, and compared net by net and mask by mask
+  with the base (`make flight-compare`: mcon, met1 to met4 and via to via3
+  change, li1 and every other layer do not); the flight RTL and bench
+  patches pass the bench and the four-state check (`make flight-bench`,
+  `make flight-xprop`); sign-off passes every check but mutants (rel-3)
 - the routing, antenna and fill steps of the closure and ECO rounds are one
   file, `flow/route_tail.tcl`
 
 Open:
 - mutants: 25 of 30 caught against a bar of 26 after three attempts at
-  better tests, listed in `signoff/pending` with what limits it, in both
-  revisions. Sign-off's proof of mutant 1 cuts out the clock gates and so
+  better tests, listed in `signoff/pending` with what limits it, in every
+  revision. Sign-off's proof of mutant 1 cuts out the clock gates and so
   compares the gate's own test pin, which differs from reset; `make
   window-gating` proves that no output of the lane shows it (runs/mutants.rst)
-- the ECO revision is not signed off on the same mutants; every other check
-  passes (runs/release_1_1.rst). Release 1.1 (rel-2) is made from one clean
-  checkout with both revisions open on mutants, so `signoff run --release`
-  fails both on that check
-- `make window-gating` joined `make signoff-base` after rel-2's commit, so
-  rel-2's `make signoff` did not run it; it was run on its own and passes
-- the flight stepping (runs/spares.rst): in spares-1 four event nets break
-  the antenna rule, which no diode may mend in a metal-only change, and the
-  new vias' li1 enclosures changed li1 by 30 slivers of 5 nm, so its mask
-  set holds li1 and `make flight-compare` fails. The repeater pairs are
-  `buf_8` since commit 057d904 for the first; on that base (spares-2) no
-  changed net breaks the antenna rule, but two event stretches end in met1
-  spacing violations against held neighbours at `buf_8` inputs, so `make
-  flight` fails there. Both that and li1 need the new vias at the base's
-  tie-wiring access points or pairs clear of neighbouring wires
-- release 1.2: the ECO revision rebuilt on the base with spares, `make
-  release` and `make handoff` of all three revisions, and one `make signoff`
-  of all three from a clean checkout have not run
+- the ECO revision on release 1.2's base: in a preview run ECO 1's detailed
+  routing came down to two violations and held them for four iterations of
+  five to six minutes, where release 1.1's round ended clean; the round was
+  stopped, and `make eco`, its proofs, `eco_cells`, sign-off,
+  abstract and release bars are not done on the new base (runs/release_1_2.rst)
+- `make signoff` as one command over all three revisions: rel-3 ran its
+  targets one by one and side by side, and without the ECO revision
+- spare cell area: 0.52% of the cell area against the plan's 0.5%, since the
+  repeater pairs are `buf_8` for the antenna rule
+- the flight stepping needs three rounds on this base: two `buf_8` outputs
+  lie under held wires on both li1 bars and take no via, and the router set
+  one input's via on a held wire; the spares are passed over, which the
+  specification's spare section describes
 
 ## Use
 
@@ -243,11 +240,14 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 copies of each revision's abstract in one column on the chip's met5 grid),
 `window-gating` (the proof for mutant 1), `make signoff-base`, which builds
 the base to GDS and runs its full sign-off and the project's own checks, and
-`make signoff`, which does that and `make signoff-eco` (below). Build results
-go to `build/`; a stage runs again only when the content of its inputs
-changes. From a clean checkout on 8 threads (rel-2), `make signoff` took
-4 hours 4 minutes: 79 minutes to GDS, 47 for the closure round, 41 and 18
-for the two ECO rounds and the rest for the checks and both sign-off runs.
+`make signoff`, which does that, `make signoff-eco` and `make
+signoff-flight` (below). Build results go to `build/`; a stage runs again
+only when the content of its inputs changes, so the three revisions can be
+made by separate makes side by side once `make closure` has run. In rel-3
+the base took 2 hours 15 minutes from an empty folder to its closed
+database on 8 threads (64 minutes of it in the routing stage and 50 in the
+closure round), its checks and sign-off 39 minutes, and `make flight` 26
+minutes on 6 threads (three rounds).
 
 The ECO revision is built beside the base:
 
@@ -259,13 +259,13 @@ The ECO revision is built beside the base:
 | `make eco` | `eco1` and `eco2`: each ECO derived, placed, repaired and routed on the database before it (`flow/eco_derive.py`, `flow/eco_round.tcl`) |
 | `make eco-xprop` | the four-state check on the RTL with both patches |
 | `make signoff-eco` | ECO 1's proof, the ECO revision's sign-off (`signoff/ixia_sfp_eco.toml`) and its scan shift simulation |
-| `make release` | after `make signoff`, every check of each revision again under the release bars (`signoff run --release`), in which an open item fails; `release-base` and `release-eco` run one revision each |
-| `make handoff` | the views of both revisions, `handoff/` and `handoff_eco/`: GDS, LEF, Liberty at ss, tt and ff (a session each, without port drivers), netlist, SPEF and the resolved SDC of both modes |
+| `make release` | after `make signoff`, every check of each revision again under the release bars (`signoff run --release`), in which an open item fails; `release-base`, `release-eco` and `release-flight` run one revision each |
+| `make handoff` | the views of each revision, `handoff/`, `handoff_eco/` and `handoff_flight/`: GDS, LEF, Liberty at ss, tt and ff (a session each, without port drivers), netlist, SPEF and the resolved SDC of both modes |
 | `make flight-rtl` | applies ECO 2's flight patches (`eco/flight_*.patch`) to copies of `rtl/` and `tb/` in `build/eco/rtl2` and `tb2` |
 | `make flight-bench` | runs the flight bench through `signoff/ixia_sfp_flight.toml` (design and bench checks) |
 | `make flight-xprop` | the four-state check on the flight RTL |
 | `make flight-synth` | synthesizes the flight RTL, the reference of the flight revision's proof |
-| `make flight` | the flight stepping on the base's closed database: patch derived onto the spares (`flow/flight_derive.py`), applied with no cell added (`flow/flight_patch.tcl`), changed nets routed with every other net held (`flow/flight_route.py`) |
+| `make flight` | the flight stepping on the base's closed database: patch derived onto the spares (`flow/flight_derive.py`), applied with no cell added (`flow/flight_patch.tcl`), changed nets routed with every other net held (`flow/flight_route.py`), pin vias kept in their pins' li1 and clear of held wires (`flow/flight_vias.py`); spares whose pins take no via are passed over in up to five rounds |
 | `make flight-compare` | the frozen exceptions against the changed nets (`flow/flight_except.py`), every unchanged net's wiring against the base's (`flow/compare_layout.py --held`) and the masks layer by layer (`flow/compare_gds.py`, which fails on a layer outside mcon, met1 to met4 and via to via3) |
 | `make signoff-flight` | the flight revision's sign-off with `flight-compare`, its abutment check and scan simulation; `handoff-flight`, `check-abutment-flight`, `release-flight` and `report-flight` as for the other revisions |
 
@@ -273,12 +273,18 @@ The ECO revision is built beside the base:
 
 | release | commit | run | what changed |
 |---|---|---|---|
+| 1.2 | 35d9078 (base inputs as 1ad5d60) | rel-3 (runs/release_1_2.rst) | 379 spare cells and the kept event registers in the base; the flight stepping `ixia_sfp_flight`; the ECO revision not rebuilt |
 | 1.1 | 1fe4b05 | rel-2 (runs/release_1_1.rst) | met5 straps on the 39.44 um chip grid, abstract R0 only, abutment check |
 | 1.0 | 1547d90 | rel-1 (runs/release.rst) | first release of both revisions |
 
-A release is rebuilt from a clean clone of its commit, with `build/` empty,
-by `make signoff`, then `make release` and `make handoff`. Release 1.0's
-commit has the same targets.
+A release is rebuilt from a clean clone of its commit, with `build/` empty.
+Releases 1.1 and 1.0: `make signoff`, then `make release` and `make
+handoff`; their commits have those targets for their two revisions. Release
+1.2 as rel-3 ran it: `make closure`, then `make signoff-base`, `make flight`
+and `make signoff-flight`, then `make release-base release-flight` and `make
+handoff-base handoff-flight`; `make signoff`, `make release` and `make
+handoff` at that commit also build the ECO revision, whose routing did not
+converge in rel-3.
 
 ## Layout of the repository
 
