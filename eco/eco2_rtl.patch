@@ -17,16 +17,16 @@
  
    localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULT = {
      9'd32,
-@@ -100,7 +101,7 @@
-         shift[SHADOW_BITS-1:0] <= shift[SHADOW_BITS:1];
+@@ -108,7 +109,7 @@
        end
        if (load_status) begin
--        shift[RING_BITS-1:SHADOW_BITS] <= {status_hold[28:13], 3'b000, status_hold[12:0]};
-+        shift[RING_BITS-1:SHADOW_BITS] <= {status_hold[28:13], 2'b00, status_hold[29], status_hold[12:0]};
+         shift[RING_BITS-1:SHADOW_BITS] <= acknowledge_seen
+-            ? {status_hold[28:13], 3'b000, status_hold[12:0]} : '0;
++            ? {status_hold[28:13], 2'b00, status_hold[29], status_hold[12:0]} : '0;
        end else if (ring_en && !ring_cap) begin
          shift[RING_BITS-1:SHADOW_BITS] <= {ring_sdi, shift[RING_BITS-1:SHADOW_BITS+1]};
        end
-@@ -168,6 +169,21 @@
+@@ -185,6 +186,21 @@
      .q     (ring_alive)
    );
  
@@ -40,18 +40,18 @@
 +      saturation_flag <= 1'b0;
 +    end else if (saturation) begin
 +      saturation_flag <= 1'b1;
-+    end else if (request_seen && !acknowledge) begin
++    end else if (answer) begin
 +      saturation_flag <= 1'b0;
 +    end
 +  end
 +
    // status snapshot
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -181,7 +197,7 @@
+   // After a core reset the core answers only a request that it has seen low,
+   // so that a request from before the reset, which the ring may have seen
+@@ -209,7 +225,7 @@
  
    always_ff @(posedge clk) begin
-     if (request_seen && !acknowledge) begin
+     if (answer) begin
 -      status_hold <= {photons, slope_index, locked, frames};
 +      status_hold <= {saturation_flag, photons, slope_index, locked, frames};
      end

@@ -56,15 +56,22 @@ module ixia_ring #(
   logic                   waiting;
   logic                   acknowledge;
   logic                   acknowledge_seen;
+  logic [1:0]             left;
+  logic                   last_edge;
   logic [STATUS_BITS-1:0] status_hold;
   logic                   load_status;
   logic                   start_capture;
   logic                   shift_clk;
   logic                   shadow_clk;
 
-  // The status load waits for a cycle without ring_en so that a shift is
-  // never mixed with a load.
-  assign load_status = request && acknowledge_seen && !ring_en;
+  // A capture's window ends 4 edges after the edge that starts it with
+  // ring_cap, or 3 after the one that starts a capture that waited. Its status
+  // is loaded at the first edge of the window with the acknowledge seen and
+  // ring_en low, so that a shift is never mixed with a load. At the window's
+  // last edge without the acknowledge the field is loaded with zeros, and the
+  // capture ends either way.
+  assign last_edge = request && left == 2'd0;
+  assign load_status = request && !ring_en && (acknowledge_seen || left == 2'd0);
   assign start_capture = (ring_cap || waiting) && !request && !acknowledge_seen;
   assign ring_sdo = shift[0];
 
@@ -100,7 +107,8 @@ module ixia_ring #(
         shift[SHADOW_BITS-1:0] <= shift[SHADOW_BITS:1];
       end
       if (load_status) begin
-        shift[RING_BITS-1:SHADOW_BITS] <= {status_hold[28:13], 3'b000, status_hold[12:0]};
+        shift[RING_BITS-1:SHADOW_BITS] <= acknowledge_seen
+            ? {status_hold[28:13], 3'b000, status_hold[12:0]} : '0;
       end else if (ring_en && !ring_cap) begin
         shift[RING_BITS-1:SHADOW_BITS] <= {ring_sdi, shift[RING_BITS-1:SHADOW_BITS+1]};
       end
@@ -116,22 +124,28 @@ module ixia_ring #(
     end
   end
 
-  // update toggle, capture request and reset state
+  // update toggle, capture request, capture window and reset state
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       alive <= 1'b0;
       toggle <= 1'b0;
       request <= 1'b0;
       waiting <= 1'b0;
+      left <= '0;
     end else begin
       alive <= 1'b1;
       if (ring_upd) begin
         toggle <= !toggle;
       end
-      if (load_status) begin
+      if (load_status || last_edge) begin
         request <= 1'b0;
       end else if (start_capture) begin
         request <= 1'b1;
+      end
+      if (start_capture) begin
+        left <= ring_cap ? 2'd3 : 2'd2;
+      end else if (request) begin
+        left <= left - 2'd1;
       end
       if (start_capture) begin
         waiting <= 1'b0;
@@ -146,6 +160,8 @@ module ixia_ring #(
   logic toggle_last;
   logic request_seen;
   logic ring_alive;
+  logic armed;
+  logic answer;
 
   ixia_sync toggle_sync (
     .clk   (clk),
@@ -154,7 +170,8 @@ module ixia_ring #(
     .q     (toggle_seen)
   );
 
-  ixia_sync request_sync (
+  // reads as a request until the first sample after a core reset
+  ixia_sync #(.RESET_VALUE(1'b1)) request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
@@ -169,18 +186,29 @@ module ixia_ring #(
   );
 
   // status snapshot
+  // After a core reset the core answers only a request that it has seen low,
+  // so that a request from before the reset, which the ring may have seen
+  // answered, never rewrites the snapshot.
+  assign answer = request_seen && armed && !acknowledge;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      armed <= 1'b0;
       acknowledge <= 1'b0;
-    end else if (request_seen && !acknowledge) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
+    end else begin
+      if (!request_seen) begin
+        armed <= 1'b1;
+      end
+      if (answer) begin
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_seen && !acknowledge) begin
+    if (answer) begin
       status_hold <= {photons, slope_index, locked, frames};
     end
   end
