@@ -554,8 +554,9 @@ def eco2(netlist, simulator, places, patch, args, names):
     hold_last = register(r"ring/status_hold\[28\]\$\S*")
     near = places[hold_last]
     request_seen = simulator.value(q(r"ring/request_sync/q\$\S*"))
+    armed = simulator.value(q(r"ring/armed\$\S*"))
     acknowledge = simulator.value(q(r"ring/acknowledge\$\S*"))
-    snapshot = request_seen & ~acknowledge
+    snapshot = request_seen & armed & ~acknowledge
     found = pick(netlist, places, table.get(snapshot.tobytes(), []), near)
     if not found:
         raise DeriveError("no net of the database computes the snapshot enable")
@@ -580,27 +581,41 @@ def eco2(netlist, simulator, places, patch, args, names):
          enable=(found[0], found[1]))
     report["flag"] = {"snapshot": found[0], "complement": found[1], "cells": len(patch.cells) - before}
 
-    # status load into shift[P+109]
+    # status load into shift[P+109], at a load with the acknowledge seen; the
+    # load at the end of a window without it leaves the zero of old_d
     shift = register(r"ring/shift\[237\]\$\S*")
     near_shift = places[shift]
-    request = simulator.value(q(r"ring/request\$\S*"))
-    seen = simulator.value(q(r"ring/acknowledge_sync/q\$\S*"))
+    request_q = q(r"ring/request\$\S*")
+    seen_q = q(r"ring/acknowledge_sync/q\$\S*")
+    request = simulator.value(request_q)
+    seen = simulator.value(seen_q)
     ring_en = simulator.value("ring_en")
     load = request & seen & ~ring_en
     found = pick(netlist, places, table.get(load.tobytes(), []), near_shift)
-    if not found:
-        raise DeriveError("no net of the database computes load_status")
     old_d = netlist.cells[shift][1]["D"]
     new_d = patch.net("eco2_shift_d")
     patch.reconnect(shift, "D", new_d)
-    load_term = ("~" if found[1] else "") + "load"
-    source = ("module eco2_status (load, hold, old_d, new_d);\n  input load, hold, old_d;\n  output new_d;\n"
+    if found:
+        load_term = ("~" if found[1] else "") + "load"
+        ports = "load, hold, old_d, new_d"
+        declarations = "  input load, hold, old_d;\n  output new_d;\n"
+        bindings = {"load": found[0], "hold": hold_q, "old_d": old_d, "new_d": new_d}
+    else:
+        enable = pick(netlist, places, table.get(ring_en.tobytes(), []), near_shift)
+        if not enable:
+            raise DeriveError("no net of the database carries ring_en")
+        load_term = "request & seen & " + ("" if enable[1] else "~") + "enable"
+        ports = "request, seen, enable, hold, old_d, new_d"
+        declarations = "  input request, seen, enable, hold, old_d;\n  output new_d;\n"
+        bindings = {"request": request_q, "seen": seen_q, "enable": enable[0], "hold": hold_q,
+                    "old_d": old_d, "new_d": new_d}
+    source = (f"module eco2_status ({ports});\n{declarations}"
               f"  assign new_d = old_d | ({load_term} & hold);\nendmodule\n")
     mapped = map_module(source, "eco2_status", args.liberty, args.dont_use, Path(args.work) / "modules")
     before = len(patch.cells)
-    patch.instantiate(mapped, {"load": found[0], "hold": hold_q, "old_d": old_d, "new_d": new_d},
-                      near_shift, "status")
-    report["status"] = {"load_status": found[0], "complement": found[1], "cells": len(patch.cells) - before}
+    patch.instantiate(mapped, bindings, near_shift, "status")
+    report["status"] = {"load_status": found[0] if found else None, "complement": found[1] if found else None,
+                        "cells": len(patch.cells) - before}
     return report
 
 

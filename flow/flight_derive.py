@@ -21,6 +21,7 @@ FORMS = {
             ("nand4_1", "A=a B=1 C=1 D=1"), ("nor4_1", "A=a B=0 C=0 D=0")],
     "nand2": [("nand2_1", "A=a B=b"), ("nand4_1", "A=a B=b C=1 D=1")],
     "nand3": [("nand4_1", "A=a B=b C=c D=1")],
+    "nor2": [("nor2_1", "A=a B=b"), ("nor4_1", "A=a B=b C=0 D=0")],
     "nor4": [("nor4_1", "A=a B=b C=c D=d")],
     "a21oi": [("a21oi_1", "A1=a A2=b B1=c")],
     "mux2": [("mux2_1", "A0=a A1=b S=c")],
@@ -347,6 +348,7 @@ def main():
     if reset is None:
         raise DeriveError(f"{acknowledge} has no reset net")
     _, request_seen = register(netlist, r"ring/request_sync/q\$\S*")
+    _, armed = register(netlist, r"ring/armed\$\S*")
     _, request = register(netlist, r"ring/request\$\S*")
     _, acknowledge_seen = register(netlist, r"ring/acknowledge_sync/q\$\S*")
     shift, _ = register(netlist, r"ring/shift\[237\]\$\S*")
@@ -358,14 +360,17 @@ def main():
 
     simulator = Simulator(netlist)
     value = simulator.value
-    snapshot = find_function(netlist, simulator, places, value(request_seen) & ~value(acknowledge_q),
-                             places[snapshot_flop])
+    snapshot = find_function(netlist, simulator, places,
+                             value(request_seen) & value(armed) & ~value(acknowledge_q), places[snapshot_flop])
     if snapshot == {False: None, True: None}:
         raise DeriveError("no net of the base computes the snapshot enable")
+    # the status bit loads at a load with the acknowledge seen; the load at
+    # the end of a window without it leaves the zero of old_d
     load = find_function(netlist, simulator, places,
                          value(request) & value(acknowledge_seen) & ~value("ring_en"), places[shift])
-    if load == {False: None, True: None}:
-        raise DeriveError("no net of the base computes load_status")
+    enable = find_function(netlist, simulator, places, value("ring_en"), places[shift])
+    if load == {False: None, True: None} and enable == {False: None, True: None}:
+        raise DeriveError("no net of the base computes the status load or carries ring_en")
 
     # event chains: the bank's buffer, repeaters, the ring's nor4
     starts = {}
@@ -499,22 +504,34 @@ def main():
         patch.move(snapshot_flop, "Q", hold_q, "status_hold[29]")
 
     # status load: new D = old D | (load & hold)
-    if load[False] is None:
-        load_true = place_gate(spares, patch, "ring", "inv", [load[True]], patch.net("flight_load"), "status load")
-    else:
+    if load[False] is not None:
         load_true = load[False]
+    elif load[True] is not None:
+        load_true = place_gate(spares, patch, "ring", "inv", [load[True]], patch.net("flight_load"), "status load")
+    elif enable[False] is not None:
+        load_n = place_gate(spares, patch, "ring", "nand2", [request, acknowledge_seen],
+                            patch.net("flight_load_seen_n"), "status load")
+        load_true = place_gate(spares, patch, "ring", "nor2", [load_n, enable[False]],
+                               patch.net("flight_load"), "status load")
+    else:
+        load_n = place_gate(spares, patch, "ring", "nand3", [request, acknowledge_seen, enable[True]],
+                            patch.net("flight_load_n"), "status load")
+        load_true = place_gate(spares, patch, "ring", "inv", [load_n], patch.net("flight_load"), "status load")
     loaded_n = place_gate(spares, patch, "ring", "a21oi", [load_true, hold_q, old_d],
                           patch.net("flight_status_n"), "status load")
     status_next = place_gate(spares, patch, "ring", "inv", [loaded_n], patch.net("flight_status_next"), "status load")
     patch.move(shift, "D", status_next, "status load")
 
     # mapped logic against its function, for every input
-    names = [f"event_{lane}" for lane in range(LANES)] + ["flag", "snapshot", "load", "hold", "old_d"]
+    names = [f"event_{lane}" for lane in range(LANES)] + ["flag", "snapshot", "request", "seen", "ring_en",
+                                                          "hold", "old_d"]
     grid = dict(zip(names, np.array(list(itertools.product((False, True), repeat=len(names)))).T))
+    grid["load"] = grid["request"] & grid["seen"] & ~grid["ring_en"]
     nets = {event_far[lane]: grid[f"event_{lane}"] for lane in range(LANES)}
-    nets.update({flag_q: grid["flag"], hold_q: grid["hold"], old_d: grid["old_d"],
+    nets.update({flag_q: grid["flag"], hold_q: grid["hold"], old_d: grid["old_d"], request: grid["request"],
+                 acknowledge_seen: grid["seen"],
                  ties["0"]: np.zeros_like(grid["flag"]), ties["1"]: np.ones_like(grid["flag"])})
-    for found, wanted in ((snapshot, grid["snapshot"]), (load, grid["load"])):
+    for found, wanted in ((snapshot, grid["snapshot"]), (load, grid["load"]), (enable, grid["ring_en"])):
         for complement, net in found.items():
             if net is not None:
                 nets[net] = ~wanted if complement else wanted
