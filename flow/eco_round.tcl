@@ -74,6 +74,14 @@ repair_timing -setup -verbose -setup_margin 0.2
 repair_timing -hold -verbose -hold_margin 0.05
 
 source $::env(HOOKS)/padding.tcl
+# The new cells keep a site free on each side. On the base with spares, ECO 1's
+# cells packed into the last free sites beside the selector, where the router's
+# shorts stayed for many iterations.
+foreach inst [$block getInsts] {
+  if { ![dict exists $base_names [$inst getName]] && ![$inst isFixed] } {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
 detailed_placement
 foreach inst $held_cells {
   $inst setDoNotTouch 0
@@ -111,7 +119,49 @@ foreach net [$block getNets] {
 }
 utl::report "eco: wires of $rerouted nets removed"
 
+# nets named by the router's violations
+proc drc_nets { report } {
+  set block [ord::get_db_block]
+  set nets {}
+  if { ![file exists $report] } {
+    return {}
+  }
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { ![string match "*srcs:*" $line] } {
+      continue
+    }
+    foreach word [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string range $word 4 end]]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL" } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
+# The router's last violations can stay for many iterations. After 16, the
+# wires of the nets that they name are removed and routed again.
+set_propagated_clock [all_clocks]
+set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+for { set try 1 } { $try <= 3 } { incr try } {
+  set nets [drc_nets $drc_report]
+  if { [llength $nets] == 0 } {
+    break
+  }
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::report "eco: wires of [llength $nets] nets at violations removed, try $try"
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+}
+
 source $::env(HOOKS)/route_tail.tcl
-route_and_fill $::env(REPORTS_DIR)/eco_drc.rpt $::env(REPORTS_DIR)/eco_antennas.log
+route_and_fill $drc_report $::env(REPORTS_DIR)/eco_antennas.log
 define_process_corner -ext_model_index 0 X
 report_round
