@@ -168,13 +168,13 @@ flag                         scan flip-flop with reset, D =       2 to 3
                              snapshot)
 ``status_hold`` bit          scan flip-flop with enable, loaded   1 to 2
                              in the snapshot cycle
-``shift[P+109]``             its D gains (``load_status`` and     1
-                             the new bit), the base's D being 0
-                             while ``load_status`` is 1
+``shift[P+109]``             its D gains (a load with the         1 to 3
+                             acknowledge seen, and the new bit),
+                             the base's D being 0 at every load
 event buffers                a ``buf_4`` beside each event        8
                              register drives its long net
 repeaters on the event nets  from repair (up to 2.7 mm)           10 to 25
-total ECO 2                                                       35 to 90
+total ECO 2                                                       35 to 92
 ===========================  ===================================  =========
 
 Each event register also feeds the next register of its chain, which the
@@ -185,9 +185,11 @@ Repair splits every net of the patch at 600 um.
 ``saturated`` (the bank's count equal to 65,535) is the select of the
 bank's saturating increment and is reused where a net of the database
 computes it; otherwise it is a 16-input AND (about 5 cells a bank). The
-snapshot enable (``request_seen`` and not ``acknowledge``) and
-``load_status`` already exist as the enables of ``status_hold`` and of the
-status field.
+snapshot enable (the core's answer, ``request_seen`` and ``armed`` and not
+``acknowledge``) already exists as the enable of ``status_hold``. The load
+with the acknowledge seen (``request`` and ``acknowledge_seen`` and not
+``ring_en``) is reused where a net computes it, and is otherwise made from
+those registers and ``ring_en``.
 
 Ten flip-flops are added:
 

@@ -375,8 +375,8 @@ To read the status, and the configuration as last written:
 
 1. Raise ``ring_cap`` for one cycle. The configuration field is loaded from
    the shadow and a status capture starts.
-2. Keep ``ring_en`` low for 4 ``ring_clk`` cycles. The status field is then
-   loaded, provided the previous capture started at least 8 cycles before.
+2. Keep ``ring_en`` low for the cycles in which *Ixia-SFP interface*,
+   Register ring, has the status field loaded.
 3. Shift 256 cycles with ``ring_en`` high and read ``ring_sdo`` before each
    shift edge, bit 0 first. Without a following ``ring_upd`` the data shifted
    in changes nothing.

@@ -220,7 +220,8 @@ Telemetry
 A photon of a frame is forwarded on ``tlm_*`` when its height on the tracked
 slope, ``ht = range - ((shot * track_slope) >>> 8)``, satisfies
 
-``centre - half <= ht < centre + half``, with ``half = (tlm_width << bin_shift) >> 1``.
+``centre - half <= ht < centre + half``, with ``half = (tlm_width << bin_shift) >> 1``
+and the ``tlm_width`` and ``bin_shift`` in force for the frame.
 
 The window in force for a frame is the one set at the end of the frame before
 it. Forwarded photons leave in the order they were accepted, as the 32-bit
@@ -271,10 +272,11 @@ any one frame.
 Every histogram is scanned in the same 256 cycles, and all scans start and
 end in the same cycle, so the frame end takes the same number of cycles in
 every frame. When a marker is accepted with the FIFO empty, no record waiting
-and ``tlm_ready`` and ``srf_ready`` high, its record is taken at the 296th
-rising edge of ``clk`` after the edge that accepts the marker. A photon
-accepted at the next edge and inside the new telemetry window leaves on
-``tlm_*`` at the 303rd.
+and ``tlm_ready`` and ``srf_ready`` high, its record is taken at rising edge
+``NUM_SLOPES + ceil(log2(NUM_SLOPES)) + 285`` of ``clk`` after the edge that
+accepts the marker (the 296th at 8 slopes). A photon accepted at the next edge
+and inside the new telemetry window leaves on ``tlm_*`` at edge
+``NUM_SLOPES + ceil(log2(NUM_SLOPES)) + 292`` (the 303rd).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -293,10 +295,16 @@ Requests that meet
   fixed at its start. An update whose transfer has completed in the core (at
   most 12 core cycles after the ``ring_clk`` edge that takes ``ring_upd``)
   before the frame start applies to that frame, a later one to the next frame.
-  Of two updates before one frame start, the later wins.
+  Of two updates before one frame start, the later wins. A frame starts at the
+  ``clk`` edge after the one at which the record of the frame before it is
+  loaded (``srf_valid`` rises), and frame 0 three cycles before ``tag_ready``
+  rises.
 * A ring capture and a frame end: the status snapshot is taken in the core
   between two core cycles, so it shows a frame end either wholly or not at
-  all.
+  all. When no earlier capture is in progress, the snapshot is taken at the
+  third or fourth ``clk`` edge after the ``ring_clk`` edge that takes
+  ``ring_cap``, and it shows every frame end whose record was loaded at an
+  earlier edge.
 
 Register ring
 -------------
@@ -324,7 +332,11 @@ least significant bit first, and blocks can be chained sdo to sdi. The
 status field is loaded when the core answers the capture, within 4
 ``ring_clk`` cycles of ``ring_cap`` if the previous capture started at least
 8 cycles before. The ring controller keeps ``ring_en`` low for those 4
-cycles. A ``ring_cap`` that comes sooner is served after the one in progress.
+cycles. A ``ring_cap`` that comes sooner is served after the one in progress,
+and its status field is loaded within 8 ``ring_clk`` cycles of that
+``ring_cap``, for which the ring controller keeps ``ring_en`` low. A capture
+that the core does not answer in that time, which happens only around a core
+reset (see Resets), loads a status field of zeros at the last cycle.
 
 Configuration field
 ~~~~~~~~~~~~~~~~~~~
@@ -345,7 +357,7 @@ With ``P = 16 * NUM_SLOPES`` (128):
    * - ``P+21:P``
      - ``origin``
      - 0
-     - range of bin 0, range units
+     - range of bin 0, unsigned, range units
    * - ``P+25:P+22``
      - ``bin_shift``
      - 2
@@ -361,7 +373,7 @@ With ``P = 16 * NUM_SLOPES`` (128):
    * - ``P+63:P+48``
      - ``C``
      - 4
-     - threshold offset in counts
+     - threshold offset, unsigned, in counts
    * - ``P+73:P+64``
      - ``frame_length``
      - 400
@@ -439,7 +451,9 @@ Resets
      - the shift register is cleared, ``ring_sdo`` is 0, the shadow returns to
        the defaults, and a capture in progress is dropped. The core keeps its
        configuration, and a transfer in flight is discarded, whatever number of
-       updates came before.
+       updates came before. A ring reset that begins less than 12 core cycles
+       after the ``ring_clk`` edge that takes ``ring_upd`` either discards that
+       update or lets it apply whole. A later one leaves it to apply.
    * - both
      - both of the above
      - as each alone
@@ -454,16 +468,24 @@ also ignores its commands at the first two rising edges of ``ring_clk`` after
 
 With ``ring_rst_n`` high since before ``rst_n`` rose, a tag presented while
 ``rst_n`` is low is taken at the 275th rising edge of ``clk`` after ``rst_n``
-rises. A ``ring_clk`` edge that takes ``ring_upd`` between the 256th and the
-270th of these edges starts the reload's copy again and delays the tag by up
-to 6 cycles. An update at any other time leaves the 275 cycles unchanged.
+rises. A ``ring_clk`` edge that takes ``ring_upd`` after the 256th and before
+the 267th of these edges starts the reload's copy again and delays the tag by
+up to 5 cycles (just before the 267th it may instead apply from frame 1), and
+a later one applies from frame 1. An update at any other time leaves the 275
+cycles unchanged. A ring reset from the 256th ``clk`` edge after the release of
+``rst_n`` to the start of frame 0 starts frame 0 on the defaults or on the
+shadow as it stood before the ring reset.
 
 A core reset alone loses the frame in progress, including a frame whose marker
 was taken but whose record has not been transferred, and the photons in the
 FIFO. It loads the shadow as it stands, so the last completed update is in
-force from frame 0. A ring reset alone never changes the core's configuration
-and never starts a transfer. A ring reset during a capture may leave the
-status snapshot taken in the core unread.
+force from frame 0. A capture that meets a core reset loads, inside its
+window, either the snapshot taken before the reset or a status field of
+zeros. After the release the core answers only a capture that starts after
+the third ``clk`` edge from the rise of ``rst_n``. One that starts earlier,
+or while ``rst_n`` is low, loads zeros at the last edge of its window. A ring reset alone never changes the core's configuration and
+never starts a transfer. A ring reset during a capture may leave the status
+snapshot taken in the core unread.
 
 Scan
 ----

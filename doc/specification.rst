@@ -248,10 +248,11 @@ FIFO and telemetry queue depth
 
 The frame end holds the FIFO read for 295 cycles. At one tag per cycle the
 256-word FIFO takes the first 256 arrivals, so from an empty FIFO the input
-stalls for about 30 cycles at the first frame end. From then on the input and
-the output both run at one word per cycle and the FIFO stays full. Every later
-frame end therefore stalls the input for the whole sequence plus the delay of
-the registered ``tag_ready``. The FIFO depth serves bursty input, since a drained FIFO absorbs
+stalls for ``NUM_SLOPES + ceil(log2(NUM_SLOPES)) + 30`` cycles (41 at 8
+slopes) at the first frame end. From then on the input and the output both run
+at one word per cycle and the FIFO stays full, so every later frame end stalls
+the input for ``NUM_SLOPES + ceil(log2(NUM_SLOPES)) + 282`` cycles (293). The
+FIFO depth serves bursty input, since a drained FIFO absorbs
 up to 256 arrivals during a frame end without a stall. The sustained workload
 of the bench measures 293 stall cycles per frame, 7 under the limit of 300.
 
@@ -272,8 +273,7 @@ The SRAMs hold random contents after power-up and partial counts after a core
 reset. After ``rst_n`` is released, frame control runs the scan's 256 zero
 writes in every bank while ``tag_ready`` stays low. The window and selector
 results of this pass are discarded and no record is sent. The configuration
-reload described under clock-domain crossings runs in parallel and ends well
-inside the 256 cycles.
+reload described under clock-domain crossings follows the clear pass.
 
 Clocks, resets and modes
 ------------------------
@@ -362,7 +362,7 @@ signal, two flip-flops later, lets it be sampled.
      - ``ixia_sync``, four-phase
    * - status snapshot
      - core to ring
-     - held in the core from the acknowledge until the next request
+     - written when the core answers a request, held until it answers the next
    * - ``rst_n``, ``ring_rst_n``
      - port to its domain
      - ``ixia_reset_sync``
@@ -407,9 +407,22 @@ the acknowledge. When the ring sees the acknowledge it loads the status field
 of the shift register from the snapshot and drops the request, and the core
 then drops the acknowledge. A new request waits until the acknowledge is low.
 
+Each capture has a window that ends at the 4th ``ring_clk`` edge after the
+edge that starts it with ``ring_cap``. A capture that waited behind an earlier
+one gets 3 edges from its start, so that its window still ends within 8 edges
+of its own ``ring_cap``. The load waits for an edge of the window with
+``ring_en`` low. At the last edge of the window without the acknowledge the
+status field is loaded with zeros, and the capture ends either way. In normal
+operation the acknowledge is seen in time for the load at the 3rd edge.
+
 The request is 0 while the ring is in reset and the acknowledge is 0 while the
-core is in reset. A core reset alone therefore lets a pending capture finish
-after the reset, and a ring reset alone returns the handshake to idle.
+core is in reset. After a core reset the ring may still see the acknowledge
+from before it while the request stays high, so a snapshot taken again for
+that request could change while the ring loads it. The core therefore answers
+only a request that it has seen low since its reset, and the request
+synchronizer reads as a request until its first sample after the release. A
+capture that meets a core reset returns, inside its window, the snapshot taken
+before the reset or zeros. A ring reset alone returns the handshake to idle.
 
 Floorplan
 ---------

@@ -43,4 +43,4 @@ max = 0
 [[crossing]]
 scheme = "qualified"
 from = ["spare_ring_enable_flop"]
-reason = "The spare flop holds the saturation flag's bit of the status snapshot. It is loaded with the other bits of ring/status_hold, once, before the acknowledge rises, and held until the next request, and the ring loads it into the shift register only once the synchronized acknowledge is seen."
+reason = "The spare flop holds the saturation flag's bit of the status snapshot. It is loaded with the other bits of ring/status_hold, in the core cycle in which the acknowledge rises, and the ring loads it into the shift register only while its request is high and the synchronized acknowledge is seen, so it never changes while the ring can load it."
