@@ -230,7 +230,7 @@
          OP_ALT_END: begin
            int demand;
            wait_quiet(where);
-@@ -1633,6 +1643,7 @@
+@@ -1971,6 +1981,7 @@
        end
        default: fatal({"unknown test ", test});
      endcase
@@ -238,7 +238,7 @@
      void'($value$plusargs("gaps=%d", gaps));
      void'($value$plusargs("tlm_mode=%d", tlm_mode));
      void'($value$plusargs("srf_mode=%d", srf_mode));
-@@ -1667,4 +1678,6 @@
+@@ -2007,4 +2018,6 @@
      finish_run();
    end
  

@@ -1554,6 +1554,341 @@ module ixia_sfp_tb;
     plain_end(where);
   endtask
 
+  // status captures against a core reset
+  localparam int LOAD_SEARCH = 12;
+
+  function automatic config_t random_config();
+    config_t value = '0;
+    for (int k = 0; k < P / 16; k++)
+      value[16*k +: 16] = 16'(int'($urandom_range(800)) - 400);
+    value[P+21:P] = 22'($urandom_range(800, 200));
+    value[P+25:P+22] = 4'($urandom_range(3, 1));
+    value[P+31:P+26] = 6'($urandom_range(24, 4));
+    value[P+47:P+32] = 16'($urandom_range(5000, 1000));
+    value[P+63:P+48] = 16'($urandom_range(6, 2));
+    value[P+73:P+64] = 10'($urandom_range(600, 100));
+    value[P+82:P+74] = 9'($urandom_range(40, 4));
+    value[P+91:P+83] = 9'($urandom_range(80, 16));
+    value[P+95:P+92] = 4'($urandom_range(15));
+    return value;
+  endfunction
+
+  // the core has finished its clear and reload before it is reset again
+  task automatic capture_reset_assert();
+    wait (tag_ready);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    checking = 0;
+    idle_tags();
+  endtask
+
+  // bits first to last - 1 of an image, with the bits that leave read into value
+  task automatic ring_shift_part(logic [RING_BITS-1:0] bits, int first, int last, ref logic [RING_BITS-1:0] value);
+    for (int i = first; i < last; i++) begin
+      @(negedge ring_clk);
+      value[i] = ring_sdo;
+      ring_en <= 1'b1;
+      ring_sdi <= bits[i];
+    end
+    @(negedge ring_clk);
+    ring_en <= 1'b0;
+    ring_sdi <= 1'b0;
+  endtask
+
+  task automatic ring_capture_start(int idle);
+    @(negedge ring_clk);
+    ring_cap <= 1'b1;
+    ring_en <= 1'b0;
+    @(negedge ring_clk);
+    ring_cap <= 1'b0;
+    repeat (idle - 1) @(negedge ring_clk);
+  endtask
+
+  // after a wrong image the shadow read is expected from then on, so that one fault is reported once
+  task automatic image_check(config_t image, string where);
+    logic [RING_BITS-1:0] value;
+    string note;
+    ring_read(value);
+    if (value[CONFIG_BITS-1:0] != image) begin
+      fail($sformatf("%s: configuration read %056h, expected %056h", where, value[CONFIG_BITS-1:0], image));
+      shadow_expected = value[CONFIG_BITS-1:0];
+    end
+    if (!status_known(value[RING_BITS-1:CONFIG_BITS], note))
+      fail($sformatf("%s: status read %08h, %s", where, value[RING_BITS-1:CONFIG_BITS], note));
+  endtask
+
+  // A capture taken in a core reset must end before the ring shifts on, so
+  // that no late status reaches an image shifted in after it.
+  task automatic capture_across_release(int cut, string where);
+    config_t image = random_config();
+    logic [RING_BITS-1:0] bits = {32'($urandom), image};
+    logic [RING_BITS-1:0] value;
+    capture_reset_assert();
+    ring_take();
+    ring_capture_start(4);
+    ring_shift_part(bits, 0, cut, value);
+
+    // release in the second of 12 idle edges
+    @(negedge ring_clk);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    reload_release(where);
+    ring_pause(10);
+
+    ring_shift_part(bits, cut, RING_BITS, value);
+    ring_update_pulse();
+    shadow_expected = image;
+    image_check(image, where);
+    ring_give();
+  endtask
+
+  // The capture held up by the reset must not be served into the image that
+  // follows a new capture just after the release.
+  task automatic capture_after_release(int lead, string where);
+    config_t image = random_config();
+    logic [RING_BITS-1:0] bits = {32'($urandom), image};
+    logic [RING_BITS-1:0] value;
+    logic [31:0] status;
+    int pause_at = $urandom_range(215, 40);
+    int clocks = $urandom_range(6);
+    real fraction = 0.2 + 0.6 * real'($urandom_range(1000)) / 1000.0;
+    string note;
+    capture_reset_assert();
+    ring_take();
+    ring_capture_start(12);
+
+    // release between edges 12 and 13, new capture at edge 13 + lead
+    fork
+      begin
+        @(posedge ring_clk);
+        repeat (clocks + 1) @(posedge clk);
+        #(period_ns * fraction);
+        reload_release(where);
+      end
+    join_none
+    for (int e = 0; e <= lead; e++) begin
+      @(negedge ring_clk);
+      ring_cap <= e == lead;
+    end
+    @(negedge ring_clk);
+    ring_cap <= 1'b0;
+    repeat (3) @(negedge ring_clk);
+
+    // image in with one pause, new capture out
+    records_at_capture = records_since_reset;
+    ring_shift_part(bits, 0, pause_at, value);
+    ring_pause(29);
+    ring_shift_part(bits, pause_at, RING_BITS, value);
+    status = value[RING_BITS-1:CONFIG_BITS];
+    if (value[CONFIG_BITS-1:0] != shadow_expected)
+      fail($sformatf("%s: configuration read %056h, expected %056h", where, value[CONFIG_BITS-1:0], shadow_expected));
+    if (status != '0 && !status_known(status, note))
+      fail($sformatf("%s: status read %08h, neither zeros nor a status (%s)", where, status, note));
+
+    ring_update_pulse();
+    shadow_expected = image;
+    image_check(image, where);
+    ring_give();
+  endtask
+
+  // The probes below time a status load at the ports. The register holds ones
+  // before the ring_cap at edge 0, ring_en stays low up to edge last, and the
+  // readout from the next edge on blocks any later load and leaves ones again.
+  // A second ring_cap may come at edge again, and a one is shifted in at edge
+  // fill so that a second load of the same status still shows.
+  task automatic probe_edges(int again, int fill, int last, output logic [31:0] status);
+    logic [RING_BITS-1:0] value;
+    for (int e = 1; e <= last; e++) begin
+      @(negedge ring_clk);
+      ring_cap <= e == again;
+      ring_en <= e == fill;
+      ring_sdi <= 1'b1;
+    end
+    for (int i = 0; i < RING_BITS; i++) begin
+      @(negedge ring_clk);
+      value[i] = ring_sdo;
+      ring_cap <= 1'b0;
+      ring_en <= 1'b1;
+      ring_sdi <= 1'b1;
+    end
+    @(negedge ring_clk);
+    ring_en <= 1'b0;
+    ring_sdi <= 1'b0;
+    status = value[RING_BITS-1:CONFIG_BITS];
+  endtask
+
+  task automatic capture_probe(int again, int fill, int last, output logic [31:0] status);
+    @(negedge ring_clk);
+    ring_cap <= 1'b1;
+    ring_en <= 1'b0;
+    ring_sdi <= 1'b1;
+    probe_edges(again, fill, last, status);
+  endtask
+
+  // the first edge from first on by which the field no longer reads unloaded
+  task automatic load_edge(int again, int fill, int first, logic [31:0] unloaded, logic [31:0] expected,
+                           string where, output int found);
+    logic [31:0] status;
+    found = 0;
+    for (int last = first; last <= LOAD_SEARCH && found == 0; last++) begin
+      capture_probe(again, fill, last, status);
+      if (status != unloaded) begin
+        found = last;
+        if (status != expected)
+          fail($sformatf("%s: status field read %08h by edge %0d, expected %08h", where, status, last, expected));
+      end
+    end
+    if (found == 0)
+      fail($sformatf("%s: status field not loaded by edge %0d", where, LOAD_SEARCH));
+  endtask
+
+  task automatic capture_timing(output int normal);
+    string where = "capture timing";
+    logic [31:0] ones = '1;
+    int found;
+
+    // ones in the status field
+    ring_take();
+    repeat (32) begin
+      @(negedge ring_clk);
+      ring_en <= 1'b1;
+      ring_sdi <= 1'b1;
+    end
+
+    // normal and waiting captures, status 0 after the release
+    load_edge(0, 0, 1, ones, '0, where, normal);
+    $display("%s: the status field is loaded at ring_clk edge %0d after ring_cap", where, normal);
+    if (normal > 4)
+      fail($sformatf("%s: status loaded at edge %0d, more than 4 edges after ring_cap", where, normal));
+    for (int again = 1; again <= 7; again++) begin
+      int fill = again == 4 ? 5 : 4;
+      load_edge(again, fill, (again > fill ? again : fill) + 1, 32'h8000_0000, '0,
+                $sformatf("%s, second ring_cap at edge %0d", where, again), found);
+      $display("%s: a second ring_cap at edge %0d is loaded at edge %0d after the first, %0d after its own",
+               where, again, found, found - again);
+    end
+
+    // rst_n low throughout
+    capture_reset_assert();
+    load_edge(0, 0, 1, ones, '0, {where, " in a core reset"}, found);
+    $display("%s: in a core reset the status field is loaded with zeros at edge %0d", where, found);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    reload_release(where);
+    ring_give();
+  endtask
+
+  // The rise of rst_n is swept in quarter clk periods before the ring_cap
+  // edge, each rise an eighth of a period from the nearest clk edge. The status
+  // after the release is 0, so an answer shows only by its load at the normal
+  // edge, before the readout's ring_en blocks the zeros at the window's end.
+  task automatic release_sweep(int normal);
+    string where = "capture after the release";
+    logic [31:0] ones = '1;
+    logic [31:0] status;
+    realtime ring_edge;
+    real offset;
+    real start;
+    int answered_least = 1000;
+    int zeros_most = -1;
+
+    // phase of the clocks
+    ring_take();
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    @(posedge clk);
+    offset = period_ns - ($realtime - ring_edge);
+    if (offset < 0.001 || period_ns - offset < 0.001)
+      fatal($sformatf("%s: ring_clk edges fall on clk edges, the order of a trial is a race", where));
+    start = offset - period_ns / 8.0;
+    start -= period_ns / 4.0 * $floor(start / (period_ns / 4.0));
+    if (start < 0.1)
+      start += period_ns / 4.0;
+
+    for (int step = 0; step < 16; step++) begin
+      real lead = start + step * period_ns / 4.0;
+      longint rise_cycle;
+      int edges;
+      string outcome;
+      wait (tag_ready);
+      @(negedge ring_clk);
+      ring_edge = $realtime + 1.5 * ring_period_ns;
+      rst_n = 1'b0;
+      checking = 0;
+      idle_tags();
+
+      fork
+        begin
+          #(ring_edge - lead - $realtime);
+          rise_cycle = cycle;
+          reload_release(where);
+        end
+      join_none
+      @(negedge ring_clk);
+      ring_cap <= 1'b1;
+      ring_en <= 1'b0;
+      ring_sdi <= 1'b1;
+      @(posedge ring_clk);
+      edges = int'(cycle - rise_cycle);
+      probe_edges(0, 0, normal, status);
+
+      outcome = status == ones ? "zeros at the window's end" : "answered";
+      $display("%s: rst_n rose %0.3f ns before the ring_cap edge, %0d clk edges between, %s", where, lead, edges,
+               outcome);
+      if (status == ones) begin
+        if (edges > zeros_most)
+          zeros_most = edges;
+      end else begin
+        if (status != '0)
+          fail($sformatf("%s: status read %08h, expected 00000000 after the release", where, status));
+        if (edges < answered_least)
+          answered_least = edges;
+      end
+    end
+    ring_give();
+
+    if (answered_least == 1000 || zeros_most < 0)
+      fail($sformatf("%s: the sweep did not reach both outcomes", where));
+    else if (zeros_most >= answered_least)
+      fail($sformatf("%s: answered with %0d clk edges between the rise and ring_cap, zeros with %0d", where,
+                     answered_least, zeros_most));
+    else
+      $display("%s: a ring_cap edge after clk edge %0d from the rst_n rise is answered, zeros up to edge %0d",
+               where, answered_least, zeros_most);
+  endtask
+
+  task automatic captures_around_core_resets();
+    string where = "capture in a core reset";
+    int cuts[2] = '{136, 200};
+    int normal;
+    int errors_before = errors;
+    wait_quiet(where);
+
+    // out of both resets when run alone
+    if (!ring_rst_n) begin
+      ring_take();
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (3) @(negedge ring_clk);
+      ring_give();
+    end
+    if (!rst_n) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      reload_release(where);
+    end
+
+    foreach (cuts[n])
+      capture_across_release(cuts[n], $sformatf("%s, %0d bits shifted before the release", where, cuts[n]));
+    for (int lead = 0; lead <= 2; lead++)
+      capture_after_release(lead, $sformatf("new capture %0d edges after the release", lead));
+    $display("%s: 5 images read back, %0d errors", where, errors - errors_before);
+
+    capture_timing(normal);
+    release_sweep(normal);
+  endtask
+
   // runs
   initial begin
     string cases[$];
@@ -1608,7 +1943,7 @@ module ixia_sfp_tb;
         cases = '{"reset_core"};
         tlm_mode = 1;
         srf_mode = 1;
-        cycle_limit = 120000;
+        cycle_limit = 260000;
       end
       "reset_ring": begin
         cases = '{"reset_ring"};
@@ -1630,6 +1965,9 @@ module ixia_sfp_tb;
       "corners": begin
         cases = '{"heights", "windows", "counts", "holds"};
         cycle_limit = 400000;
+      end
+      "ring_core_reset": begin
+        cycle_limit = 200000;
       end
       default: fatal({"unknown test ", test});
     endcase
@@ -1655,6 +1993,8 @@ module ixia_sfp_tb;
       frame_end_timing();
     if (test == "reset_core")
       surfaces_around_resets();
+    if (test == "reset_core" || test == "ring_core_reset")
+      captures_around_core_resets();
 
     if (test == "workload") begin
       if (stall_in_frame > stall_worst)
