@@ -153,7 +153,7 @@
 +    ring_give();
 +  endtask
 +
-+  // ring_cap taken while rst_n is low, which holds the snapshot until after the release
++  // ring_cap taken while rst_n is low, so its status field loads zeros
 +  task automatic capture_core_reset(config_t config_value, logic [31:0] status, string where);
 +    logic [RING_BITS-1:0] value;
 +    wait_quiet(where);
