@@ -77,12 +77,18 @@ source $::env(HOOKS)/padding.tcl
 # The new cells keep a site free on each side. On the base with spares, ECO 1's
 # cells packed into the last free sites beside the selector, where the router's
 # shorts stayed for many iterations.
+set padded {}
 foreach inst [$block getInsts] {
   if { ![dict exists $base_names [$inst getName]] && ![$inst isFixed] } {
     dpl::set_padding_inst $inst 1 1
+    lappend padded $inst
   }
 }
 detailed_placement
+# the fill takes the padding's sites, which check_placement would then fail
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
