@@ -602,4 +602,7 @@ drawn again, so the li1 mask does not change (*Spare cells* in the
 specification).
 
 The flight stepping is not signed off: like the base, its sign-off ends
-``SIGNOFF OPEN`` on mutants alone (runs/release_1_2.rst).
+``SIGNOFF OPEN`` on mutants alone (runs/release_1_2.rst). That stepping is
+release 1.2's, on the RTL before the ring's capture was bounded to its
+window. Release 1.3 has none, because ``make flight`` fails on its base
+(runs/release_1_3.rst).

@@ -28,3 +28,6 @@ spares-2,2026-12-27,057d904,base with buf_8 repeater pairs through closure (not 
 rel-3 base,2026-12-27,1ad5d60,release 1.2: make closure and make signoff-base with --record from a clean clone: SIGNOFF OPEN (28 passed; mutants open); make release-base at eef553b: release bars FAIL on mutants alone,+0.550,0,+0.104,,0,705881,release_1_2.rst
 rel-3 ECO,2026-12-27,1ad5d60,release 1.2: make signoff-eco stopped in ECO 1's detailed routing (violations held at 2 in the preview run on the same base); no ECO database,,,,,,,release_1_2.rst
 rel-3 flight,2026-12-27,35d9078,release 1.2: make flight (three rounds) and make signoff-flight with --record: SIGNOFF OPEN (29 passed; mutants open); make release-flight: release bars FAIL on mutants alone; at eef553b the sign-off had failed parasitics on two nets,+0.549,0,+0.104,,0,705881,release_1_2.rst
+rel-4 base,2026-12-27,6d80e79,release 1.3: make closure from a clean clone and make signoff-base with --record at 0609f0f: SIGNOFF OPEN (28 passed; mutants open); make release-base: release bars FAIL on mutants alone,+0.414,0,+0.099,,0,706698,release_1_3.rst
+rel-4 flight,2026-12-27,0609f0f,release 1.3: make flight failed (round 1: seven li1 via faults; round 2: no event-chain plan within 600 um stretches); no stepping,,,,,,,release_1_3.rst
+rel-4 ECO,2026-12-27,fb5f745,release 1.3: make eco (ECO 1 191 cells and ECO 2 15 cells; both rounds route clean) and make signoff-eco with --record: ECO 1 proof passes; SIGNOFF OPEN (29 passed; mutants open); eco_cells 239; release bars not run,+0.421,0,+0.093,,0,708904,release_1_3.rst

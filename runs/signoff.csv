@@ -1,33 +1,33 @@
 name,figure,value
 ixia_sfp,bench_stall_cycles_per_frame,293
-ixia_sfp,cell_area_um2,705881
+ixia_sfp,cell_area_um2,706698
 ixia_sfp,core_area_um2,4.87386e+06
 ixia_sfp,die_area_um2,4.96975e+06
-ixia_sfp,excepted_endpoints,5180
+ixia_sfp,excepted_endpoints,5186
 ixia_sfp,exceptions,10
-ixia_sfp,hold_slack_ns,0.104001
+ixia_sfp,hold_slack_ns,0.099323
 ixia_sfp,max_delays_ns,12.5
 ixia_sfp,period_ns,12.5
-ixia_sfp,power_mw,97.3424
-ixia_sfp,setup_slack_ns,0.549645
-ixia_sfp,synth_cells,80145
-ixia_sfp,timed_endpoints,48551
-ixia_sfp,wire_length_um,2.87934e+06
+ixia_sfp,power_mw,97.6747
+ixia_sfp,setup_slack_ns,0.413522
+ixia_sfp,synth_cells,80091
+ixia_sfp,timed_endpoints,48569
+ixia_sfp,wire_length_um,2.89512e+06
 ixia_sfp_eco,bench_stall_cycles_per_frame,293
-ixia_sfp_eco,cell_area_um2,704478
+ixia_sfp_eco,cell_area_um2,708904
 ixia_sfp_eco,core_area_um2,4.87386e+06
 ixia_sfp_eco,die_area_um2,4.96975e+06
-ixia_sfp_eco,eco_cells,254
-ixia_sfp_eco,excepted_endpoints,5182
+ixia_sfp_eco,eco_cells,239
+ixia_sfp_eco,excepted_endpoints,5192
 ixia_sfp_eco,exceptions,10
-ixia_sfp_eco,hold_slack_ns,0.104027
+ixia_sfp_eco,hold_slack_ns,0.093467
 ixia_sfp_eco,max_delays_ns,12.5
 ixia_sfp_eco,period_ns,12.5
-ixia_sfp_eco,power_mw,96.9659
-ixia_sfp_eco,setup_slack_ns,0.487857
-ixia_sfp_eco,synth_cells,80208
-ixia_sfp_eco,timed_endpoints,48493
-ixia_sfp_eco,wire_length_um,2.9259e+06
+ixia_sfp_eco,power_mw,97.7098
+ixia_sfp_eco,setup_slack_ns,0.420522
+ixia_sfp_eco,synth_cells,80177
+ixia_sfp_eco,timed_endpoints,48581
+ixia_sfp_eco,wire_length_um,2.94156e+06
 ixia_sfp_flight,bench_stall_cycles_per_frame,293
 ixia_sfp_flight,cell_area_um2,705881
 ixia_sfp_flight,core_area_um2,4.87386e+06

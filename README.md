@@ -9,39 +9,40 @@ tracker moves the telemetry window toward it. Photons inside the window leave
 on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
-`sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,145 synthesized cells, 379
-spare cells and full scan. Release 1.2 is the run rel-3
-(runs/release_1_2.rst): from a clean clone, `make closure`, `make
-signoff-base`, `make flight`, `make signoff-flight`, `make release-base`,
-`make release-flight` and `make handoff-base handoff-flight` rebuilt and
-judged the base and the flight stepping: the base at commit 1ad5d60, its
-release bars at eef553b and the flight stepping at 35d9078, whose base
-inputs are all the same. It puts spare cells into the
-base and keeps each bank's saturation event register, so that ECO 2, the
-sticky saturation flag, is made in metal only as a third revision, the
-flight stepping `ixia_sfp_flight`.
+`sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,091 synthesized cells, 379
+spare cells and full scan. Release 1.3 is the run rel-4
+(runs/release_1_3.rst). It mends the ring's status capture around a core
+reset: each capture now ends within its window of the interface, with a
+status of zeros when the core has not answered, and the core answers only a
+request that it has seen low since its reset. The RTL change moves every
+stage, so rel-4 rebuilt the base from a clean clone of commit 6d80e79 (`make
+closure`) and ran the revisions' steps at 0609f0f and fb5f745, whose base
+inputs are the same: `make signoff-base`, `make release-base` and `make
+flight` at 0609f0f, `make eco` and `make signoff-eco` at fb5f745.
 
-No revision is **signed off**. The base's and the flight stepping's
-sign-offs end `SIGNOFF OPEN` with mutants alone open (25 of 30 against a bar
-of 26), and the release bars fail them on that check alone. Three attempts
-at better tests (runs/mutants.rst) caught none of the five survivors, each
-of which no input sequence at the ports can show; for mutant 1 `make
-window-gating` proves it for the lane. Setup and hold in both modes at every
-corner, slew and capacitance, equivalence, the RTL comparison, gate-level
-simulation, crossings, routing, antenna, DRC, LVS, power, IR drop and the
-outline's die area pass in both. The flight stepping adds, moves and resizes
-no cell, keeps the wiring of every net it does not change, the clock nets
-included, and changes only the masks mcon, met1 to met4 and via to via3.
+No revision is **signed off**. The base's sign-off ends `SIGNOFF OPEN` with
+mutants alone open (25 of 30 against a bar of 26), and the release bars fail
+it on that check alone. Three attempts at better tests (runs/mutants.rst)
+caught none of the five survivors, each of which no input sequence at the
+ports can show; for mutant 1 `make window-gating` proves it for the lane.
+Setup and hold in both modes at every corner, slew and capacitance,
+equivalence, the RTL comparison, gate-level simulation, crossings, routing,
+antenna, DRC, LVS, power, IR drop and the outline's die area pass.
+The ECO revision (both ECOs as an all-layer change) is rebuilt on the new
+base: ECO 1's proof passes, and its sign-off ends `SIGNOFF OPEN` on mutants
+alone as well, with 239 cells added of the 300 allowed and the frozen items
+unchanged. Its release bars were not run.
 
-The ECO revision (both ECOs as an all-layer change) was not rebuilt on the
-new base: in a preview run the detailed router of its first round came down
-to two violations and held them for four iterations of five to six minutes,
-and the round was stopped (runs/release_1_2.rst). Its
-last build is release 1.1's (rel-2, commit 1fe4b05, runs/release_1_1.rst).
+The flight stepping (ECO 2 in metal only on the spares) failed on the new
+base: `make flight` left faults at seven li1 vias, at a repeater's output
+under a held wire and at the tie nets of four bank groups, and passing over
+that repeater leaves no plan for the event chains within 600 um stretches
+(runs/release_1_3.rst). Release 1.3 has no flight stepping. Release 1.2's
+(rel-3, commit 35d9078) is built on the RTL before the mend.
 
 ![routed design](runs/6_final.png)
 
-The picture shows the closed base of rel-3: the FIFO
+The picture shows the closed base of rel-4: the FIFO
 and banks 0 to 3 in the north row, banks 4 to 7 in the south row, the cells
 of the photon path in the central channel (clock buffers in yellow, spare
 groups and repeater pairs in magenta), inputs and the ring on the west edge
@@ -49,45 +50,49 @@ and outputs on the east edge.
 
 ## Targets
 
-Figures are from release 1.2, the base's sign-off in rel-3 (commit 1ad5d60,
-runs/release_1_2.rst and runs/signoff.csv); a row marked rel-2 is release
-1.1's figure, which rel-3 did not measure again.
+Figures are from release 1.3, the base's sign-off in rel-4 (commit 0609f0f
+with the base of 6d80e79, runs/release_1_3.rst and runs/signoff.csv); a row
+marked rel-2 is release 1.1's figure, which later runs did not measure
+again.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.550 ns | met |
-| setup, shift, ss | 50 ns (20 MHz) | +9.686 ns | met |
-| hold, every mode and corner | 0 | +0.104 ns | met |
-| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival (4.19 ns at ss), port skew 0.15 ns | met |
-| clock pins | 150 ps slew at tt | 105 ps worst | met |
+| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.414 ns | met |
+| setup, shift, ss | 50 ns (20 MHz) | +8.984 ns | met |
+| hold, every mode and corner | 0 | +0.099 ns | met |
+| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival (4.23 ns at ss), port skew 0.24 ns | met |
+| clock pins | 150 ps slew at tt | 106 ps worst | met |
 | SRAM clock pins | on their banks' branches | inside or within 0.05 ns of its bank's register latencies at the tree stage (rel-2) | met |
-| compare tree stages | 2 ns of setup slack at ss for ECO 1 | 3.15 / 4.55 / 5.22 ns (rel-2) | met |
+| compare tree stages | 2 ns of setup slack at ss for ECO 1 | level 1 / level 2 / root: 3.02 / 5.03 / 4.46 ns (`make report-units` on rel-4's closed database) | met |
 | throughput | frame end within 300 cycles | 293 stall cycles per frame (bench) | met |
 | outline | about 3:2, 48% | core 2,719.06 x 1,792.48 um (1.52), 47.9% at the floorplan, 51% final | met |
 | pins | inputs and ring west, outputs east | `check-floorplan` | met |
 | layers | signals on met1 to met4 | no signal wire on met5 | met |
 | static IR drop | 3% per rail, 3 mW per SRAM | 0.032% (fed over every met5 pin, 6.09 mW per SRAM) | met |
-| abutment | six copies in one column, north and south edges abutting | all R0 on the chip's 39.44 um met5 grid, `make check-abutment` passes for the base and the flight stepping | met |
-| power | | 97.3 mW on the sustained workload (estimate) | |
+| abutment | six copies in one column, north and south edges abutting | all R0 on the chip's 39.44 um met5 grid, `make check-abutment` passes for the base and the ECO revision | met |
+| power | | 97.7 mW on the sustained workload (estimate) | |
 | outline goal | die at most 4,970,000 um2 | 4,969,748 um2 | met |
 | routing, DRC, LVS, antenna | clean | 0 router and 0 DRC violations, LVS and antenna pass | met |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over, both modes, every corner | met |
 | coverage | 90% of lines and branches | 99.7% and 99.2% | met |
 | mutants | 26 of 30 | 25 of 30 after three attempts; no port can show the five survivors | open |
-| cells | planned 80,145 synthesized at the frozen RTL (about 38,000 area-mapped) | 80,145 synthesized, 40,859 area-mapped (runs/sizing.rst); 379 spare cells apart | met |
-| spare cells | about 350, under 0.5% of the area, counted apart | 379 cells, 3,655 um2 of 705,881 um2 (0.52%): the `buf_8` repeater pairs that the antenna rule asks for put the area over (0.44% with `buf_4`) | area missed |
+| cells | planned 80,145 synthesized at the frozen RTL (about 38,000 area-mapped) | 80,091 synthesized with the ring's mend, 40,859 area-mapped at the freeze (runs/sizing.rst); 379 spare cells apart | met |
+| spare cells | about 350, under 0.5% of the area, counted apart | 379 cells, 3,655 um2 of 706,698 um2 (0.52%): the `buf_8` repeater pairs that the antenna rule asks for put the area over (0.44% with `buf_4`) | area missed |
 | clock structure | tree builder's tree from the west pin, SRAM clock pins on their banks' leaves | as specified | met |
 
 SRAM timing and power rest on its typical Liberty view, derated by 10% for
 timing, and are estimates. Sign-off adds the specification's 3 mW per SRAM to
 the 3.09 mW that the view gives each macro on the workload, so 27 mW of the
-97.3 mW and of the IR drop's load is that allowance (runs/ir_sram.rst).
+97.7 mW and of the IR drop's load is that allowance (runs/ir_sram.rst).
 
 ## Flight stepping
 
 ECO 2 alone as a metal-only stepping of the base (`ixia_sfp_flight`, `make
-flight`, doc/integration.rst *Flight stepping*). Figures are from rel-3
-(commit 35d9078, runs/release_1_2.rst).
+flight`, doc/integration.rst *Flight stepping*). On release 1.3's base `make
+flight` fails (runs/release_1_3.rst), so the figures below are release 1.2's
+stepping (rel-3, commit 35d9078, runs/release_1_2.rst), built on the RTL
+before the ring's mend. `signoff/ixia_sfp_flight.toml` still lists rel-3's
+changed nets as its frozen exceptions.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -101,6 +106,7 @@ flight`, doc/integration.rst *Flight stepping*). Figures are from rel-3
 | scan | every chain shifts, the flag's spare flop in its chain | the scan simulation shifts all nine chains (10,657 flip-flops) | met |
 | abutment | as the base | `make check-abutment-flight` passes | met |
 | sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 passed, mutants 25 of 30 (the base's five survivors); the release bars fail it on mutants alone | open |
+| rebuilt on release 1.3's base | `make flight` with its sign-off | `make flight` fails: seven li1 via faults in round 1, no event-chain plan within 600 um stretches in round 2 | open |
 
 ## RTL freeze
 
@@ -119,28 +125,23 @@ with scan twins) and macro area (1,716,413 um2) at 48%:
 Both ECOs of the specification's ECO provisions, the cross-slope tie-break
 (ECO 1) and the sticky saturation flag (ECO 2), are built by `make eco` on
 the base's closed database, with their RTL and bench patches in `eco/`
-(doc/eco.rst, runs/eco.rst). Figures are from release 1.1, the run rel-2
-(commit 1fe4b05, runs/release_1_1.rst), which rebuilt the base and both ECOs
-from a clean checkout. They are the ECO revision on release 1.1's base, which
-has no spare cells: on release 1.2's base the ECO revision has not been
-built, since ECO 1's detailed routing did not converge in rel-3 (two
-violations left, runs/release_1_2.rst), and the rows below are not its
-figures.
+(doc/eco.rst, runs/eco.rst). Figures are from release 1.3, the run rel-4
+(commit fb5f745 for `make eco` and its sign-off, on the base of 6d80e79,
+runs/release_1_3.rst).
 
 | target | specification | measured | status |
 |---|---|---|---|
 | ECO 1 proved against its patched RTL | equivalence | database after ECO 1 against the synthesis of the RTL with patch 1: pass | met |
-| ECO 2 proved against both patches | equivalence | final database against the synthesis of the RTL with both patches: pass | met |
-| cells added or moved | at most 300 | 254 (sign-off's `eco_cells`: 221 patch cells and 33 repeaters; the 13 antenna diodes are not counted) | met |
-| clock tree, ports, pins, pin order, outline | frozen | sign-off's comparison with the base: pass | met |
-| compare tree stages at ss | base 3.15 / 4.55 / 5.22 ns | +2.230 / +3.078 / +4.561 ns | met |
-| new flip-flops | on existing leaves and chains | 10 on their neighbours' leaves, chains 0 and 7 at 1,271 and 1,270; scan shift passes | met |
-| patched bench | every run passes | 12 runs pass on both patched RTLs | met |
-| setup, hold | as the base | +0.488 ns at ss, +0.104 ns at ff | met |
-| abutment | as the base | `make check-abutment` passes on the ECO revision's abstract | met |
-| sign-off | SIGNOFF PASS | 29 checks pass; mutants 25 of 30, the base's five survivors (listed in `signoff/pending`) | open |
-| release bars | SIGNOFF PASS | both revisions fail on mutants alone | open |
-| rebuilt on release 1.2's base | `make eco` with both proofs | not built: ECO 1's detailed routing held two violations in a preview run, and the round was stopped | open |
+| ECO 2 proved against both patches | equivalence | final database against the synthesis of the RTL with both patches: 10,628 registers, 100 outputs and 513 macro inputs proved | met |
+| cells added or moved | at most 300 | 239 (sign-off's `eco_cells`: 206 patch cells and 33 repeaters; the 4 antenna diodes are not counted) | met |
+| clock tree, ports, pins, pin order, outline | frozen | sign-off's comparison with the base: 0 changes | met |
+| compare tree stages at ss | base 3.02 / 5.03 / 4.46 ns (level 1 / level 2 / root) | +1.41 / +3.23 / +3.97 ns (`make report-units` on the ECO database) | met |
+| new flip-flops | on existing leaves and chains | 2 (the flag and its snapshot bit) on their neighbours' leaves, chain 0 at 1,273; the scan shift simulation passes all nine chains (10,662 flip-flops) | met |
+| patched bench | every run passes | 12 runs pass on both patched RTLs (`make eco-bench`) | met |
+| setup, hold | as the base | +0.421 ns at ss, +0.093 ns at ff | met |
+| abutment | as the base | `make check-abutment-eco` passes on the ECO revision's abstract | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 checks pass; mutants 25 of 30, the base's five survivors (listed in `signoff/pending`) | open |
+| release bars | SIGNOFF PASS | base: fails on mutants alone; ECO revision: not run in rel-4 | open |
 
 ## Status
 
@@ -156,10 +157,14 @@ Closed:
   pins hung on their banks' leaves, and a scripted closure round on the routed
   database (`make closure`) that repairs slew and capacitance, buffers the far
   SRAM write pins and clears antennas
-- the base and the flight stepping built and judged from one clean clone
-  (rel-3 in runs/release_1_2.rst), with the scan shift simulation through all
+- the ring's status capture bounded to its window whatever the core's reset
+  does, with the bench's captures around core resets (part of the
+  `reset_core` run), which fail on the RTL before the mend
+- the base and the ECO revision built and judged from one clean clone
+  (rel-4 in runs/release_1_3.rst), with the scan shift simulation through all
   nine chains of each closed database, the abutment check of each abstract,
-  `make window-gating` and the release bars; both revisions of release 1.1
+  `make window-gating` and the release bars; the base and the flight stepping
+  of release 1.2 likewise (rel-3 in runs/release_1_2.rst); both revisions of release 1.1
   from one clean checkout by `make signoff` (rel-2 in runs/release_1_1.rst,
   rel-1 in runs/release.rst; earlier base runs in runs/signoff_clean.rst)
 - supply grid on the chip's met5 grid of 39.44 um, whose 46 periods fill the
@@ -168,8 +173,8 @@ Closed:
   doc/design_review.rst)
 - hand-off views: `make handoff` writes GDS, LEF (R0 only), Liberty at ss,
   tt and ff (a session each), netlist, SPEF and the resolved SDC of both
-  modes (the base and the flight stepping in rel-3, the ECO revision in
-  rel-2)
+  modes (the base and the ECO revision in rel-4, the flight stepping in
+  rel-3)
 - RTL freeze with the outline
 - the ECO design (doc/eco.rst), reviewed once with 16 findings taken into it
   (doc/design_review.rst, findings 19 to 34)
@@ -193,7 +198,8 @@ Closed:
   with the base (`make flight-compare`: mcon, met1 to met4 and via to via3
   change, li1 and every other layer do not); the flight RTL and bench
   patches pass the bench and the four-state check (`make flight-bench`,
-  `make flight-xprop`); sign-off passes every check but mutants (rel-3)
+  `make flight-xprop`); sign-off passes every check but mutants (rel-3, on
+  the RTL before the ring's mend)
 - the routing, antenna and fill steps of the closure and ECO rounds are one
   file, `flow/route_tail.tcl`
 
@@ -203,19 +209,29 @@ Open:
   revision. Sign-off's proof of mutant 1 cuts out the clock gates and so
   compares the gate's own test pin, which differs from reset; `make
   window-gating` proves that no output of the lane shows it (runs/mutants.rst)
-- the ECO revision on release 1.2's base: in a preview run ECO 1's detailed
-  routing came down to two violations and held them for four iterations of
-  five to six minutes, where release 1.1's round ended clean; the round was
-  stopped, and `make eco`, its proofs, `eco_cells`, sign-off,
-  abstract and release bars are not done on the new base (runs/release_1_2.rst)
-- `make signoff` as one command over all three revisions: rel-3 ran its
-  targets one by one and side by side, and without the ECO revision
+- the flight stepping on release 1.3's base: `make flight` leaves seven li1
+  via faults in its first round (a `buf_8` output under a held met1 wire, and
+  the rerouted tie nets of bank groups 0, 2, 3 and 6, whose vias at the tied
+  `sedfxtp_1` pins stand 15 to 125 nm from met1 of the same net), and with
+  that repeater passed over no event-chain plan keeps to 600 um stretches
+  (602.5 um is needed). Its sign-off, abstract and release bars are not done
+  on the mended RTL (runs/release_1_3.rst)
+- `make signoff` as one command over all three revisions: rel-4 ran its
+  targets one by one and side by side, and the flight stepping failed
+- the capture window of a capture that waited behind a sooner one has no
+  spare edge: the core's answer is seen at its last edge (the bench reads
+  the load at edge 9 after the first `ring_cap`), so any added latency in
+  the answer would turn such captures into zeros; a normal capture has one
+  edge to spare
+- with `ring_en` high at a window's last edge (outside the interface's rule)
+  the capture ends with no load, and the status field keeps what was shifted
+  in
 - spare cell area: 0.52% of the cell area against the plan's 0.5%, since the
   repeater pairs are `buf_8` for the antenna rule
-- the flight stepping needs three rounds on this base: two `buf_8` outputs
-  lie under held wires on both li1 bars and take no via, and the router set
-  one input's via on a held wire; the spares are passed over, which the
-  specification's spare section describes
+- on release 1.2's base the flight stepping needed three rounds: two `buf_8`
+  outputs lie under held wires on both li1 bars and take no via, and the
+  router set one input's via on a held wire; the spares are passed over,
+  which the specification's spare section describes
 
 ## Use
 
@@ -243,11 +259,11 @@ the base to GDS and runs its full sign-off and the project's own checks, and
 `make signoff`, which does that, `make signoff-eco` and `make
 signoff-flight` (below). Build results go to `build/`; a stage runs again
 only when the content of its inputs changes, so the three revisions can be
-made by separate makes side by side once `make closure` has run. In rel-3
-the base took 2 hours 15 minutes from an empty folder to its closed
-database on 8 threads (64 minutes of it in the routing stage and 50 in the
-closure round), its checks and sign-off 39 minutes, and `make flight` 26
-minutes on 6 threads (three rounds).
+made by separate makes side by side once `make closure` has run. In rel-4
+the base took 2 hours 18 minutes from an empty folder to its closed
+database on 8 threads (66 minutes of it in the routing stage and 49 in the
+closure round), its checks and sign-off 39 minutes, `make eco` 63 minutes
+on 12 threads and its sign-off 36 minutes.
 
 The ECO revision is built beside the base:
 
@@ -273,6 +289,7 @@ The ECO revision is built beside the base:
 
 | release | commit | run | what changed |
 |---|---|---|---|
+| 1.3 | fb5f745 (base inputs as 6d80e79) | rel-4 (runs/release_1_3.rst) | the ring's status capture bounded to its window around core resets; the base and the ECO revision rebuilt; the flight stepping not rebuilt |
 | 1.2 | 35d9078 (base inputs as 1ad5d60) | rel-3 (runs/release_1_2.rst) | 379 spare cells and the kept event registers in the base; the flight stepping `ixia_sfp_flight`; the ECO revision not rebuilt |
 | 1.1 | 1fe4b05 | rel-2 (runs/release_1_1.rst) | met5 straps on the 39.44 um chip grid, abstract R0 only, abutment check |
 | 1.0 | 1547d90 | rel-1 (runs/release.rst) | first release of both revisions |
@@ -284,7 +301,9 @@ handoff`; their commits have those targets for their two revisions. Release
 and `make signoff-flight`, then `make release-base release-flight` and `make
 handoff-base handoff-flight`; `make signoff`, `make release` and `make
 handoff` at that commit also build the ECO revision, whose routing did not
-converge in rel-3.
+converge in rel-3. Release 1.3 as rel-4 ran it: `make closure`, then `make
+signoff-base release-base` beside `make eco signoff-eco release-eco`, then
+`make handoff-base handoff-eco`; `make flight` fails at that commit.
 
 ## Layout of the repository
 
