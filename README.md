@@ -189,7 +189,7 @@ Closed:
   groups and 38 repeater pairs made after global placement by
   `flow/spares.tcl`, checked by `check-placed`, on the scan chains and clock
   leaves, and each bank's `sat_event` kept; the base with them signed off as
-  release 1.1 was (spares-1, and rel-3 with `buf_8` pairs)
+  release 1.1 was (spares-1, and rel-3 and rel-4 with `buf_8` pairs)
 - the flight stepping (`make flight`): ECO 2 mapped onto the spares with no
   cell added or moved, routed in a scratch session with every other net held
   and spliced into the base, its new pin vias kept inside their pins' li1 and
@@ -301,9 +301,10 @@ handoff`; their commits have those targets for their two revisions. Release
 and `make signoff-flight`, then `make release-base release-flight` and `make
 handoff-base handoff-flight`; `make signoff`, `make release` and `make
 handoff` at that commit also build the ECO revision, whose routing did not
-converge in rel-3. Release 1.3 as rel-4 ran it: `make closure`, then `make
-signoff-base release-base` beside `make eco signoff-eco release-eco`, then
-`make handoff-base handoff-eco`; `make flight` fails at that commit.
+converge in rel-3. Release 1.3 as rel-4 ran it: `make closure`, then `make signoff-base
+release-base` beside `make eco signoff-eco`, whose abutment checks write the
+views of both revisions (`make handoff-base`, `make handoff-eco`); `make
+flight` fails at that commit, and `make release-eco` was not run.
 
 ## Layout of the repository
 
