@@ -94,7 +94,7 @@ Verdicts
        every project check passes
    * - ``make release-eco``
      -
-     - not run
+     - started after ``make signoff-eco``, not finished before this record
 
 Stage times of the closure: synthesis 84 s, floorplan 96, placement 657,
 clock tree 236, routing 3,960, GDS 310, closure round 2,955. The sign-off and
@@ -253,8 +253,8 @@ Not done
 
 - The flight stepping on the new base (above), and with it its sign-off,
   abstract and release bars.
-- ``make release-eco`` did not run. With mutants open the release bars fail,
-  as they did for the base.
+- ``make release-eco`` did not finish before this record. With mutants open
+  its bars would fail on that check, as the base's did.
 - ``make signoff`` as one command: the targets ran one by one and side by
   side in one clone.
 - The worst setup path of the base was not compared stage by stage with

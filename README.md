@@ -31,7 +31,7 @@ antenna, DRC, LVS, power, IR drop and the outline's die area pass.
 The ECO revision (both ECOs as an all-layer change) is rebuilt on the new
 base: ECO 1's proof passes, and its sign-off ends `SIGNOFF OPEN` on mutants
 alone as well, with 239 cells added of the 300 allowed and the frozen items
-unchanged. Its release bars were not run.
+unchanged. Its release bars did not finish before this record.
 
 The flight stepping (ECO 2 in metal only on the spares) failed on the new
 base: `make flight` left faults at seven li1 vias, at a repeater's output
@@ -141,7 +141,7 @@ runs/release_1_3.rst).
 | setup, hold | as the base | +0.421 ns at ss, +0.093 ns at ff | met |
 | abutment | as the base | `make check-abutment-eco` passes on the ECO revision's abstract | met |
 | sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 checks pass; mutants 25 of 30, the base's five survivors (listed in `signoff/pending`) | open |
-| release bars | SIGNOFF PASS | base: fails on mutants alone; ECO revision: not run in rel-4 | open |
+| release bars | SIGNOFF PASS | base: fails on mutants alone; ECO revision: not finished before this record | open |
 
 ## Status
 
@@ -304,7 +304,8 @@ handoff` at that commit also build the ECO revision, whose routing did not
 converge in rel-3. Release 1.3 as rel-4 ran it: `make closure`, then `make signoff-base
 release-base` beside `make eco signoff-eco`, whose abutment checks write the
 views of both revisions (`make handoff-base`, `make handoff-eco`); `make
-flight` fails at that commit, and `make release-eco` was not run.
+flight` fails at that commit, and `make release-eco` did not finish before
+this record.
 
 ## Layout of the repository
 
