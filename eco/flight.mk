@@ -85,6 +85,7 @@ flight: closure
 	  ECO_START=$(CLOSURE_RESULTS)/6_final.odb ECO_WORK=$(FLIGHT_ROUND) openroad -no_init -no_splash -exit \
 	    flow/eco_dump.tcl > $(FLIGHT_ROUND)/dump.log 2>&1 \
 	    || { echo "flight: the base's database could not be read, see $(FLIGHT_ROUND)/dump.log"; exit 1; }; \
+	  touch $(FLIGHT_ROUND)/clipped.txt $(FLIGHT_ROUND)/passed_over.txt; \
 	  for round in 1 2 3 4 5; do \
 	    python3 flow/flight_derive.py --netlist $(FLIGHT_ROUND)/start.v --places $(FLIGHT_ROUND)/places.txt \
 	      --liberty $(ECO_LIBERTY) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -95,14 +96,22 @@ flight: closure
 	    if HOOKS=$(abspath flow) openroad -python -no_splash flow/flight_route.py $(FLIGHT_ROUND)/flight.odb \
 	      $(FLIGHT_ROUND)/changed_nets.txt $(FLIGHT_RESULTS)/6_1_fill.odb $(foreach lef,$(FLIGHT_LEFS),--lef $(lef)) \
 	      --source $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --source $(abspath flow/global_route.tcl) \
-	      --threads $(FLIGHT_CORES) --work $(FLIGHT_ROUND)/route; then \
+	      --threads $(FLIGHT_CORES) --work $(FLIGHT_ROUND)/route --clip $(FLIGHT_ROUND)/clipped.txt; then \
 	      break; \
 	    fi; \
-	    if [ $$round = 5 ] || ! grep -q '^spare_' $(FLIGHT_ROUND)/route/stuck_cells.txt; then \
+	    next=0; \
+	    for cell in $$(cat $(FLIGHT_ROUND)/route/stuck_cells.txt); do \
+	      if ! grep -qx "$$cell" $(FLIGHT_ROUND)/clipped.txt; then \
+	        echo $$cell >> $(FLIGHT_ROUND)/clipped.txt; next=1; \
+	      elif echo $$cell | grep -q '^spare_' && ! grep -qx "$$cell" $(FLIGHT_ROUND)/passed_over.txt; then \
+	        echo $$cell >> $(FLIGHT_ROUND)/passed_over.txt; next=1; \
+	      fi; \
+	    done; \
+	    if [ $$round = 5 ] || [ $$next = 0 ]; then \
 	      echo "flight: round $$round failed, see $(FLIGHT_ROUND)/route/flight_route.log"; exit 1; \
 	    fi; \
-	    grep '^spare_' $(FLIGHT_ROUND)/route/stuck_cells.txt >> $(FLIGHT_ROUND)/passed_over.txt; \
-	    echo "flight: round $$round: spares whose pin took no via are passed over: $$(cat $(FLIGHT_ROUND)/passed_over.txt)"; \
+	    echo "flight: round $$round: cells whose pin took no via, clipped: $$(cat $(FLIGHT_ROUND)/clipped.txt)"; \
+	    echo "flight: round $$round: spares passed over: $$(cat $(FLIGHT_ROUND)/passed_over.txt)"; \
 	    mv $(FLIGHT_ROUND)/route $(FLIGHT_ROUND)/route_$$round; \
 	  done; \
 	  cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(FLIGHT_RESULTS)/6_1_fill.sdc; \

@@ -26,6 +26,7 @@ parser.add_argument("--work", required=True, help="folder for the scratch sessio
 parser.add_argument("--bottom-layer", default="met1")
 parser.add_argument("--top-layer", default="met4")
 parser.add_argument("--end-iteration", type=int, help="last iteration of the detailed router")
+parser.add_argument("--clip", help="cells whose pins on changed nets the router sees without the li1 under other nets' met1, a name a line")
 args = parser.parse_args()
 
 os.makedirs(args.work, exist_ok=True)
@@ -455,6 +456,139 @@ for name in changed:
         fail("changed net %s is not a plain unrouted net in the scratch session" % name)
 if failures:
     stop()
+
+# The router takes a pin's access points from one cell of each master and
+# orientation, and so can set a via under a held wire of another net. A cell
+# listed under --clip gets a copy of its master in the scratch session whose
+# pins on changed nets leave out the li1 where a via's pad would come within
+# met1 spacing of another net's met1. The routed wiring goes back onto the
+# real cell, whose pins are unchanged.
+CLIP_MARGIN = 0.17
+SQUARE = 0.17
+
+
+def macro_text(name):
+    for path in args.lef:
+        with open(path) as source:
+            text = source.read()
+        start = re.search(r"^MACRO %s\s*$" % re.escape(name), text, re.M)
+        if start is None:
+            continue
+        end = re.search(r"^END %s\s*$" % re.escape(name), text[start.start():], re.M)
+        if end is None:
+            raise ValueError("macro %s in %s has no END" % (name, path))
+        return text[start.start():start.start() + end.end()]
+    raise ValueError("macro %s is in none of the LEFs" % name)
+
+
+def clipped_pin(text, pin, pieces):
+    """The macro's text with pin's li1 rectangles replaced by pieces (in um)."""
+    match = re.search(r"^(\s*)PIN %s\s*$(.*?)^\s*END %s\s*$" % (re.escape(pin), re.escape(pin)), text, re.M | re.S)
+    if match is None:
+        raise ValueError("pin %s not found" % pin)
+    body = match.group(2)
+    if "POLYGON" in body or "VIA " in body:
+        raise ValueError("pin %s has shapes other than rectangles" % pin)
+    ports = list(re.finditer(r"^\s*PORT\s*$(.*?)^\s*END\s*$", body, re.M | re.S))
+    if not ports:
+        raise ValueError("pin %s has no port" % pin)
+    kept = []
+    for port in ports:
+        layer = None
+        for line in port.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer != "li1":
+                kept.append("      LAYER %s ;\n        %s\n" % (layer, line.strip()))
+    port_text = "    PORT\n      LAYER li1 ;\n%s%s    END\n" % (
+        "".join("        RECT %.3f %.3f %.3f %.3f ;\n" % piece for piece in pieces), "".join(kept))
+    new_body = body[:ports[0].start()] + "\n" + port_text + body[ports[-1].end():]
+    return text[:match.start(2)] + new_body + text[match.end(2):]
+
+
+clip_cells = []
+if args.clip:
+    with open(args.clip) as lines:
+        clip_cells = sorted(set(line.strip() for line in lines if line.strip()))
+if clip_cells:
+    step("clip pins")
+    scale = scratch.getDbUnitsPerMicron()
+    margin = int(round(CLIP_MARGIN * scale))
+    square = int(round(SQUARE * scale))
+    cells = []
+    for name in clip_cells:
+        inst = scratch.findInst(name)
+        if inst is None:
+            fail("cell %s to clip is not in the design" % name)
+            continue
+        cells.append(inst)
+    if failures:
+        stop()
+    places = [((inst.getBBox().xMin() + inst.getBBox().xMax()) // 2, (inst.getBBox().yMin() + inst.getBBox().yMax()) // 2)
+              for inst in cells]
+    shapes = flight_vias.Layout(scale, places, int(10 * scale))
+    flight_vias.collect(scratch, shapes, {})
+    clones = []
+    for inst in cells:
+        inverse = inst.getTransform()
+        inverse.invert()
+        pieces_by_pin = {}
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getName() not in changed_set:
+                continue
+            li1 = [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                   for layer, rect in iterm.getGeometries() if layer.getName() == "li1"]
+            if not li1:
+                continue
+            whole = (min(r[0] for r in li1), min(r[1] for r in li1), max(r[2] for r in li1), max(r[3] for r in li1))
+            blockers = [(r[0] - margin, r[1] - margin, r[2] + margin, r[3] + margin)
+                        for layer, r, owner, key, pin in shapes.around("met1", whole, margin) if owner != net.getName()]
+            pieces = [piece for rect in li1 for piece in flight_vias.uncovered(rect, blockers)
+                      if piece[2] - piece[0] >= square and piece[3] - piece[1] >= square]
+            if sorted(pieces) == sorted(li1):
+                continue
+            pin = iterm.getMTerm().getName()
+            if not pieces:
+                log("pin %s/%s has no li1 clear of other nets' met1 and is left whole" % (inst.getName(), pin))
+                continue
+            local = []
+            for piece in pieces:
+                low, high = odb.Point(piece[0], piece[1]), odb.Point(piece[2], piece[3])
+                inverse.apply(low)
+                inverse.apply(high)
+                local.append(tuple(value / scale for value in (
+                    min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))))
+            pieces_by_pin[pin] = sorted(local)
+            log("pin %s/%s clipped to %d of its %d li1 rectangles or their parts" % (
+                inst.getName(), pin, len(pieces), len(li1)))
+        if not pieces_by_pin:
+            log("cell %s keeps its pins: no li1 of theirs lies near other nets' met1" % inst.getName())
+            continue
+        master = inst.getMaster().getName()
+        clone = "%s_flight_%d" % (master, len(clones))
+        text = macro_text(master)
+        for pin, pieces in sorted(pieces_by_pin.items()):
+            text = clipped_pin(text, pin, pieces)
+        text = re.sub(r"^MACRO %s\s*$" % re.escape(master), "MACRO " + clone, text, count=1, flags=re.M)
+        text = re.sub(r"^END %s\s*$" % re.escape(master), "END " + clone, text, count=1, flags=re.M)
+        clones.append((inst, clone, text))
+    if clones:
+        clone_lef = os.path.join(args.work, "clipped.lef")
+        with open(clone_lef, "w") as output:
+            output.write('VERSION 5.7 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n\n')
+            output.write("\n\n".join(text for inst, clone, text in clones))
+            output.write("\n\nEND LIBRARY\n")
+        tcl(design, "read_lef {%s}" % clone_lef)
+        for inst, clone, text in clones:
+            master = scratch.getDb().findMaster(clone)
+            if master is None or not inst.swapMaster(master):
+                fail("cell %s could not take the clipped master %s" % (inst.getName(), clone))
+            else:
+                log("cell %s routed as %s (%s)" % (inst.getName(), clone, clone_lef))
+    if failures:
+        stop()
 
 # global and detailed route
 step("global route")

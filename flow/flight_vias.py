@@ -8,15 +8,14 @@ allows, it cannot move the held net and leaves the fault.
 
 After the changed nets are routed, each new li1 via of theirs is checked: its
 li1 square must lie within its pin's li1, its met1 pad must keep met1 spacing
-from other nets and from own-net shapes that it does not join, and its cut
-must keep mcon spacing. A via that fails is moved by the least distance, in
+from other nets and from own-net shapes that it does not join (unless own
+metal fills the space between them), and its cut must keep mcon spacing. A via that fails is moved by the least distance, in
 steps of the manufacturing grid up to REACH, to a place where it passes and
 where its pad still joins the wire that ended on it.
 
 A via of the base that the stepping removes, and whose li1 square reached
-past its pin, is drawn again on the net that now owns the pin, so that its
-li1 square stays. It stands alone, with the via whose square met1 pad meets
-met1's minimum area.
+past its pin, leaves that square as an li1 patch of the net that now owns the
+pin, so that the li1 mask stays as it was. The patch has no cut and no met1.
 
 The rules are sky130's li1, mcon and met1 rules as the technology LEF gives
 them; the routed database is checked again afterwards by the router's own
@@ -29,12 +28,10 @@ import odb
 
 MET1_SPACING = 0.14
 MCON_SPACING = 0.19
-MET1_AREA = 0.083
 REACH = 0.2
 BRIDGE_REACH = 0.6
 PATH_WINDOW = 1.5
 GRID = 0.005
-ALONE_VIA = "L1M1_PR_C"
 BIN = 5.0
 
 
@@ -216,17 +213,39 @@ def pin_li1(layout, net, square):
     return [entry[1] for entry in layout.around("li1", square, 0) if entry[4] and entry[2] == net]
 
 
-def met1_faults(layout, net, shape, key, scale):
+def between(a, b):
+    """The space between two rectangles: the gap along an axis where they are
+    apart, their overlap along one where they are not."""
+    sides = []
+    for low, high in ((0, 2), (1, 3)):
+        if a[high] <= b[low]:
+            sides.append((a[high], b[low]))
+        elif b[high] <= a[low]:
+            sides.append((b[high], a[low]))
+        else:
+            sides.append((max(a[low], b[low]), min(a[high], b[high])))
+    return (sides[0][0], sides[1][0], sides[0][1], sides[1][1])
+
+
+def met1_faults(layout, net, shape, key, scale, new_shapes=()):
     """met1 spacing of a new shape of net: from other nets, and from own-net
-    shapes that it does not touch. Shapes of key, the via's own, are left out."""
+    shapes that it does not touch, unless own metal fills the space between
+    them. Shapes of key, the via's own, are left out; new_shapes are the
+    net's other new shapes."""
     found = []
     spacing = MET1_SPACING * scale
     for layer_name, rect, owner, other_key, pin in layout.around("met1", shape, spacing):
         if other_key == key and key is not None:
             continue
         gap = distance(rect, shape)
-        if (owner != net and gap < spacing) or (owner == net and 0 < gap < spacing):
+        if owner != net and gap < spacing:
             found.append("met1 %.3f um from %s" % (gap / scale, owner))
+        elif owner == net and 0 < gap < spacing:
+            space = between(rect, shape)
+            own = [entry[1] for entry in layout.around("met1", space, 0)
+                   if entry[2] == net and (key is None or entry[3] != key)] + list(new_shapes)
+            if space[0] == space[2] or space[1] == space[3] or uncovered(space, own):
+                found.append("met1 %.3f um from %s" % (gap / scale, owner))
     return found
 
 
@@ -251,8 +270,9 @@ def faults(layout, block, net, via, x, y, key, joined, cover, scale, bridge_from
             bridge = (min(pad[0], bridge_from[0]), min(pad[1], bridge_from[1]),
                       max(pad[2], bridge_from[2]), max(pad[3], bridge_from[3]))
             break
-    for shape in [boxes["met1"]] + ([bridge] if bridge else []):
-        found += met1_faults(layout, net, shape, key, scale)
+    shapes = [boxes["met1"]] + ([bridge] if bridge else [])
+    for shape in shapes:
+        found += met1_faults(layout, net, shape, key, scale, shapes)
     spacing = MCON_SPACING * scale
     for layer_name, rect, owner, other_key, pin in layout.around("mcon", boxes["mcon"], spacing):
         if other_key == key and key is not None:
@@ -521,41 +541,14 @@ def keep_li1(block, changed, base_statements, final_statements, patches, log):
                 break
         if done:
             continue
-        # alone, a via needs met1's minimum area: the via with the square pad,
-        # or the base's via with its pad widened by a patch to one side or both
-        pad = via_boxes(block, via, x, y)["met1"]
-        width, height = pad[2] - pad[0], pad[3] - pad[1]
-        wide = -(-int(MET1_AREA * scale * scale) // height) - width
-        tall = -(-int(MET1_AREA * scale * scale) // width) - height
-        # to a whole number of grid steps on each side
-        wide = -(-wide // (2 * grid)) * 2 * grid
-        tall = -(-tall // (2 * grid)) * 2 * grid
-        choices = [(ALONE_VIA, None)] + [(via, patch) for patch in (
-            (pad[0] - wide // 2, pad[1], pad[2] + wide // 2, pad[3]), (pad[0] - wide, pad[1], pad[2], pad[3]),
-            (pad[0], pad[1], pad[2] + wide, pad[3]), (pad[0], pad[1] - tall // 2, pad[2], pad[3] + tall // 2),
-            (pad[0], pad[1] - tall, pad[2], pad[3]), (pad[0], pad[1], pad[2], pad[3] + tall))]
-        reasons = []
-        for alone, patch in choices:
-            found, bridge = faults(layout, block, owner, alone, x, y, None, [], None, scale)
-            if patch is not None:
-                found += met1_faults(layout, owner, patch, None, scale)
-            if not found:
-                break
-            reasons.append("%s%s: %s" % (alone, " widened" if patch else "", "; ".join(found)))
-        else:
-            problems.append("removed via of %s at %.3f %.3f cannot stand again on %s: %s" % (
-                name, x / scale, y / scale, owner, " / ".join(reasons)))
-            continue
-        final_statements[owner].append(("li1", False, [("point", x, y, None), ("via", alone)]))
-        for layer, rect in via_boxes(block, alone, x, y).items():
-            layout.add(layer, rect, owner, (owner, alone, x, y))
-        if patch is not None:
-            final_statements[owner].append(("met1", False, [
-                ("point", x, y, None), ("rect", patch[0] - x, patch[1] - y, patch[2] - x, patch[3] - y)]))
-            layout.add("met1", patch, owner, (owner, alone, x, y))
+        # the base's li1 square alone, as a patch of the pin's net: no cut and
+        # no met1, so nothing above li1 stands in its way
+        final_statements[owner].append(("li1", False, [
+            ("point", x, y, None), ("rect", square[0] - x, square[1] - y, square[2] - x, square[3] - y)]))
+        layout.add("li1", square, owner, (owner, "li1", x, y))
         edited.add(owner)
         drawn += 1
-        log("via %s of %s at %.3f %.3f, which the stepping removes, stands again on %s as %s%s" % (
-            via, name, x / scale, y / scale, owner, alone, " with its pad widened" if patch else ""))
-    log("li1 vias: %d new, %d moved; %d removed, %d drawn again alone" % (len(new), moved, len(removed), drawn))
+        log("via %s of %s at %.3f %.3f, which the stepping removes, leaves its li1 square on %s" % (
+            via, name, x / scale, y / scale, owner))
+    log("li1 vias: %d new, %d moved; %d removed, %d squares kept" % (len(new), moved, len(removed), drawn))
     return edited, problems, stuck
