@@ -738,11 +738,16 @@ such met1 spacings). After routing, ``flow/flight_vias.py`` moves each new
 li1 via whose square leaves its pin, or whose pad is too near another shape,
 by the least distance at which the square lies in the pin, met1 and mcon keep
 their spacing and the pad still joins its wire, with a met1 patch over the old
-and new pad where the pad would leave it. A via of the base that the stepping
-removes, and whose square overhung its pin, is drawn again on the pin's new
-net. A spare at whose pin no via fits, or at which the router's check of the
-routed database finds a fault, is passed over, and the patch is derived again,
-for up to five rounds.
+and new pad where the pad would leave it. A gap under met1 spacing between two
+shapes of one net counts as a fault only where no metal of that net fills the
+space between them. A via of the base that the stepping removes, and whose
+square overhung its pin, leaves that square behind as an li1 patch of the
+pin's new net, with no cut or met1. A cell at whose pin no via fits, or at
+which the router's check of the routed database finds a fault, is routed again
+in the next round as a copy of its master whose pins on changed nets leave
+out the li1 near other nets' held met1, so that the router's access points
+keep clear of held wires. A spare that still fails is passed over and the
+patch is derived again, for up to five rounds.
 
 Verification
 ------------

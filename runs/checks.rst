@@ -36,6 +36,12 @@ the copy. The damaged copies were made in build folders and are not kept.
      - a link cut, a scan enable tied to 0, a closed clock gate, and a flop
        moved between domains: ``SCAN FAIL``, exit 1, each; a missing and a
        truncated netlist also fail
+   * - pin vias of the flight stepping, met1 spacing
+     - ``flow/flight_vias.py`` (``met1_faults``), in ``make flight``
+     - no fault left on release 1.3's patch of the flight stepping
+     - a via pad 15 nm from a wire of its own net with nothing between them:
+       ``met1 0.015 um from a``; the same gap half filled, and a gap at a
+       corner, also fail; a full fill passes
 
 The four-state check runs the RTL from an all-unknown start in Icarus after
 both resets, through one frame, an empty frame and a ring capture. The scan
