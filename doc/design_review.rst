@@ -535,8 +535,8 @@ finding 42 bring that to 0.52%.
        The repeater plan charges legs over 400 um, and the two longest last
        stretches take the ring's diodes. The spares' area is then 0.52% of
        the cells' (3,655 um2), over the plan's 0.5%.
-     - the flight round of spares-1 (failing); the flight sign-off of rel-3
-       (antenna passes)
+     - the flight round of spares-1 (failing); the flight sign-offs of rel-3
+       and rel-4 (antenna passes)
    * - 43
      - The new mcon vias on the spares' pins overhang the pins' li1 by 5 nm
        where the router sets them off a strip's centre, and removed vias of
@@ -551,9 +551,11 @@ finding 42 bring that to 0.52%.
      - ``flow/flight_vias.py`` moves each new li1 via to the nearest place
        where its square lies in the pin and met1 and mcon keep their
        spacing, joined to its wire by a met1 patch or a short met1 path, and
-       draws again a removed via whose square overhung its pin. A spare at
-       whose pin no via fits, or at which the router's check finds a fault,
-       is passed over and the patch is derived again (three rounds on
-       rel-3's base).
-     - ``make flight-compare`` in spares-1 (failing) and in rel-3 (li1 the
-       same, eight masks changed)
+       leaves a removed via's square, where it overhung its pin, as an li1
+       patch of the pin's net. A cell at whose pin no via fits, or at which
+       the router's check finds a fault, is routed again with its pins
+       clipped clear of other nets' held met1, and a spare that still fails
+       is passed over and the patch derived again (three rounds on rel-3's
+       base, two on rel-4's).
+     - ``make flight-compare`` in spares-1 (failing), in rel-3 and in rel-4
+       (li1 the same, eight masks changed)

@@ -579,30 +579,27 @@ all-layer change in the ECO revision.
        leaf and in a scan chain; the event registers
        ``lane[k].bank/sat_event`` are in the base
    * - cells
-     - none added, moved or resized; 54 spares take part, 36 of them
-       repeaters (rel-3)
+     - none added, moved or resized; 51 spares take part, 33 of them
+       repeaters (rel-4)
    * - proof
      - against the synthesis of the base RTL with ECO 2's patch alone
        (``signoff/ixia_sfp_flight.toml``, ``make flight-synth``)
    * - mask set
      - mcon, met1, met2, met3, met4, via, via2 and via3: eight masks.
        ``make flight-compare`` compares the two GDS files layer by layer in
-       rel-3 and finds only these changed; li1 and every layer below it are
-       the base's (runs/release_1_2.rst)
+       rel-4 and finds only these changed; li1 and every layer below it are
+       the base's (runs/release_1_3.rst)
    * - views
      - ``make handoff-flight`` writes them to
        ``build/ixia_sfp/handoff_flight/``; the abstract's pins, straps and
        outline are the base's and ``make check-abutment-flight`` passes on it
 
-The stepping keeps the wiring of every net it does not change: in rel-3 the
-1,226 clock nets and 82,792 signal nets outside its 97 changed nets are the
+The stepping keeps the wiring of every net it does not change: in rel-4 the
+1,226 clock nets and 82,677 signal nets outside its 90 changed nets are the
 same as the base's, item by item in DEF. Its new vias to li1 are set inside
-their pins' li1, and a removed via of the base whose li1 overhung its pin is
-drawn again, so the li1 mask does not change (*Spare cells* in the
-specification).
+their pins' li1, and a removed via of the base whose li1 overhung its pin
+leaves that li1 square behind, so the li1 mask does not change (*Spare
+cells* in the specification).
 
 The flight stepping is not signed off: like the base, its sign-off ends
-``SIGNOFF OPEN`` on mutants alone (runs/release_1_2.rst). That stepping is
-release 1.2's, on the RTL before the ring's capture was bounded to its
-window. Release 1.3 has none, because ``make flight`` fails on its base
-(runs/release_1_3.rst).
+``SIGNOFF OPEN`` on mutants alone (runs/release_1_3.rst).

@@ -724,9 +724,8 @@ and repeaters from the pairs, so the groups keep room for a second change of
 the same size. The two last stretches with the longest legs into the ring's
 group also join its spare diodes. On spares-1's closed base the stepping used
 52 spares, 34 of them repeaters, and its longest stretch was 598 um. On
-release 1.2's base (rel-3), whose third round passes over three repeaters
-whose pins took no via, it uses 54 spares, 36 of them repeaters, and its
-longest stretch is 586 um.
+release 1.3's base (rel-4) it uses 51 spares, 33 of them repeaters, and its
+longest stretch is 598 um.
 
 The stepping changes mcon, met1 to met4 and via to via3, and keeps every
 other layer of the base. A via from li1 to met1 draws a 0.17 um square of li1,

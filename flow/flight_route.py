@@ -812,7 +812,8 @@ else:
         fail("check_drc finds faults on changed nets %s" % " ".join(touched))
     # The router takes a pin's access point from a cell of the same master and
     # orientation, and so can set it on a held wire. The cells of a changed
-    # net at such a fault are passed over in the patch's next round.
+    # net at such a fault are clipped in the next round (see --clip), and a
+    # spare that fails again is passed over.
     reach = output.getDbUnitsPerMicron()
     for names, box in markers:
         if box is None:
@@ -825,11 +826,11 @@ else:
                         and cell.yMin() - reach <= box[3] and box[1] <= cell.yMax() + reach):
                     stuck.add(iterm.getInst().getName())
 
-# cells at faults, for the patch to pass over in its next round
+# cells at faults, for the next round
 with open(os.path.join(args.work, "stuck_cells.txt"), "w") as listing:
     listing.write("".join(name + "\n" for name in sorted(stuck)))
 if stuck:
-    log("cells at faults, for the patch to pass over: %s" % " ".join(sorted(stuck)))
+    log("cells at faults, for the next round: %s" % " ".join(sorted(stuck)))
 
 # report
 total = 0

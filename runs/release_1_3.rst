@@ -77,10 +77,13 @@ Verdicts
    * - ``make release-base``
      - 1,979
      - ``SIGNOFF FAIL``: 29 passed (record among them), mutants failed
-   * - ``make flight``
+   * - ``make flight`` at 0609f0f
      - 509
      - failed: the first round left faults at seven new or removed li1 vias,
        and the second could not plan the event chains (below)
+   * - ``make flight`` at 5427443
+     - 1,188
+     - two rounds; the second routed clean with one repeater clipped
    * - ``make eco`` at 0609f0f
      - 4,901
      - ECO 1 routed clean; ECO 2 stopped at the placement check after the
@@ -92,14 +95,24 @@ Verdicts
      - 2,161
      - ECO 1's proof passes; ``SIGNOFF OPEN``: 29 passed, mutants open;
        every project check passes
-   * - ``make release-eco``
-     -
-     - started after ``make signoff-eco``, not finished before this record
+   * - ``make release-eco`` at fb5f745
+     - 2,289
+     - ``SIGNOFF FAIL``: 30 passed, mutants failed
+   * - ``make signoff-flight`` at d94485b
+     - 3,045
+     - ``SIGNOFF OPEN``: 29 passed, mutants open; every project check passes
+   * - ``make release-flight`` at d94485b
+     - 2,853
+     - ``SIGNOFF FAIL``: 30 passed, mutants failed
 
 Stage times of the closure: synthesis 84 s, floorplan 96, placement 657,
 clock tree 236, routing 3,960, GDS 310, closure round 2,955. The sign-off and
-release runs ran with ``-j 5`` or ``-j 6``, ``make eco`` on 6 threads and
-``make flight`` on 4.
+release runs ran with ``-j 5`` to ``-j 8``, ``make eco`` on 6 threads (12 at
+fb5f745) and ``make flight`` on 4 (8 at 5427443). The flight stepping's
+steps ran again in the same clone later that day, after it was brought to 5427443
+and d94485b, whose changes touch only the stepping's scripts, its sign-off
+exceptions and the documents, so no stage of the base or the ECO revision
+ran again.
 
 Base
 ----
@@ -149,37 +162,123 @@ with the same five survivors (25 of 30).
 Flight stepping
 ---------------
 
-``make flight`` failed on the new base, so release 1.3 has no flight
-stepping. Its first round mapped ECO 2 on 51 spares (33 repeaters), with 47
-new nets and 90 changed, and a longest stretch of 598 um. After routing,
-the via step left seven faults:
+The first ``make flight`` (at 0609f0f, 4 threads, 509 s) failed on the new
+base. Its first round mapped ECO 2 on 51 spares (33 repeaters), with 47 new
+nets and 90 changed, and a longest stretch of 598 um. After routing, the via
+step left seven faults:
 
 - the new via of ``flight_event_4_2`` at ``spare_repeater_south_4_buf_0``'s
   output lies under the held met1 wire ``ring/net3903``, and no place within
   1.5 um takes it;
 - the tie nets of the bank groups 0, 2, 3 and 6 lost their ``buf_4`` inputs
   and were routed again, and at the groups' tied ``sedfxtp_1`` pins the new
-  or redrawn vias keep no place: their pads stand 15 to 125 nm from other
+  or redrawn vias kept no place: their pads stood 15 to 125 nm from other
   met1 of the same net (for example two vias of ``spare_bank6_low`` 0.375 um
-  apart), which the via step counts as a spacing fault, and a redrawn base via
-  whose square overhung its pin has nowhere to stand;
-- the removed via of ``lane[2].bank/sat_event`` cannot stand again for the
+  apart), which the via step counted as a spacing fault, and a redrawn base
+  via whose square overhung its pin had nowhere to stand;
+- the removed via of ``lane[2].bank/sat_event`` could not stand again for the
   same reason.
 
-The router's check of the routed database found the short of
-``flight_event_4_2`` with ``ring/net3903``. The round passed over
-``spare_repeater_south_4_buf_0`` (and the two enable flops, which the
-stepping does not use), and the second round's derivation failed:
+With the repeater passed over, the second round's derivation failed:
 
 .. code-block:: text
 
    flight_derive: the 8 event nets cannot reach the ring's nor4 with stretches of at most 600.0 um: 75 repeaters are free, and 11 buffers lie within reach of the nor4
 
-With that repeater passed over, the chains need a stretch of 602.5 um (a
-derivation with the limit at 610 um plans them). Neither the stretch limit
-nor the via step was changed in this release, so the tie-net faults stand.
-The flight stepping of release 1.2 (rel-3) is built on the old RTL, which
-has the fault, and is not a valid stepping of release 1.3.
+Six of the seven faults were the via step's own. It took every met1 shape of
+the via's net within 0.14 um of the pad for a spacing fault, also where other
+metal of the net fills the space between them: at the tied pins, the pads of
+the two pin vias and the met1 wire between them are joined by the M1M2 via's
+pad, which covers the 15 nm gap. And it drew a removed base via again as a
+whole via, whose cut and pad found no room beside the new wiring (at
+``spare_bank2_low`` the new met1 of ``lane[2].bank/sat_event`` lies over the
+place). Commit 5427443 counts such a gap only where no metal of the net
+fills the space between the shapes, and leaves a removed via's li1 square as
+an li1 patch of the pin's net, with no cut or met1. Run again on the first
+round's routed database, the via step left only the fault at
+``flight_event_4_2``. The gap rule was run once on a damaged input
+(runs/checks.rst).
+
+The seventh was the router's. Both li1 bars of the ``buf_8``'s output lie
+under held wires (``ring/net3903`` and ``coef_c[15]``), and the router takes
+a pin's access points from one cell of each master and orientation. A
+larger ``-min_access_points`` (8) did not move the via. A cell at which a via
+fails is now routed again in the next round as a copy of its master whose
+pins on changed nets leave out the li1 near other nets' held met1 (the
+output kept the ends of its four strips between ``coef_c[15]`` and the
+``VSS`` rail), and a spare is passed over only when that fails too.
+
+``make flight`` at 5427443 (8 threads, 1,188 s) then took two rounds: the
+first left the one fault at ``flight_event_4_2``, and the second routed the
+clipped repeater clean.
+
+.. code-block:: text
+
+   flight_route: cell spare_repeater_south_4_buf_0 routed as sky130_fd_sc_hd__buf_8_flight_0 (.../route/clipped.lef)
+   flight_route: detailed route: 0 violations (report .../route/drc.rpt)
+   flight_route: antennas: 0 of 90 changed nets break the rule
+   flight_route: li1 vias: 665 new, 25 moved; 100 removed, 3 squares kept
+   flight_route: check_drc: 2 markers, 0 of them on changed nets
+   flight_route: routed 90 nets, 18901.8 um of wire; held 83903 nets; 0 violations; 0 antenna nets
+
+The two markers are li1 markers on nets of ``lane[7].window`` that the
+router's check also finds on the base's closed database. ``make
+flight-compare`` finds the 90 changed nets under the 44 exceptions of
+``signoff/ixia_sfp_flight.toml`` (rewritten for rel-4 in d94485b), the 1,226
+clock nets and 82,677 signal nets outside them the same as the base's, and
+only mcon, met1 to met4 and via to via3 changed in the GDS.
+
+``make signoff-flight`` (d94485b, ``-j 8``, 3,045 s with its compare,
+views, abutment and scan checks) ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ixia_sfp_flight (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+and ``make release-flight`` (``-j 6``, beside it, 2,853 s) fails on mutants
+alone (``SIGNOFF FAIL``, 30 passed). The scan simulation shifts all nine
+chains (10,660 flip-flops), the abstract's six copies abut with the chip grid
+in phase, and frozen finds 0 changes outside the exceptions. ``make
+report-flight`` gives the flag's and the loop's timing on the stepping and,
+with ``FLIGHT_REPORT_VARIANT=closure``, the loop on the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (rel-3)
+     - release 1.3 (rel-4)
+   * - rounds of ``make flight``
+     - 3 (two repeaters and an input passed over)
+     - 2 (one repeater clipped)
+   * - spares used, repeaters among them
+     - 54, 36
+     - 51, 33
+   * - changed nets, new among them
+     - 97, 50
+     - 90, 47
+   * - longest stretch, pin to pin
+     - 586 um
+     - 598 um
+   * - unchanged nets, clock and signal
+     - 1,226 and 82,792
+     - 1,226 and 82,677
+   * - equivalence with the flight RTL's synthesis
+     - 10,625 registers, 100 outputs, 513 macro inputs
+     - 10,628 registers, 100 outputs, 513 macro inputs
+   * - setup ss / hold, every corner and mode
+     - +0.549 / +0.104 ns
+     - +0.413 / +0.099 ns
+   * - flag ``spare_ring_flop_0``, setup at ss / hold at ff
+     - +7.138 / +0.482 ns
+     - +6.898 / +0.468 ns (from ``lane[3].bank/sat_event`` through its
+       bank's ``buf_4`` and seven ``buf_8`` repeaters)
+   * - loop (``word_3``), stepping / base
+     - +4.606 / +4.611 ns
+     - +5.353 / +5.363 ns
+   * - scan chains
+     - 10,657 flip-flops
+     - 10,660 flip-flops
 
 ECO revision
 ------------
@@ -244,18 +343,16 @@ diodes apart), frozen finds 0 changes to the clock tree, ports, pins, pin
 order and outline, the proof covers 10,628 registers, 100 outputs and 513
 macro inputs, setup is +0.421 ns at ss and hold +0.093 ns at ff, and the
 abutment check passes on the ECO revision's abstract. Mutants catch 25 of 30
-with the base's five survivors. ``runs/signoff.csv`` now holds rel-4's
-figures of the base and the ECO revision; the flight stepping's rows are
-still rel-3's.
+with the base's five survivors. ``make release-eco`` fails on mutants
+alone (``SIGNOFF FAIL``, 30 passed). ``runs/signoff.csv`` holds rel-4's
+figures of all three revisions.
 
 Not done
 --------
 
-- The flight stepping on the new base (above), and with it its sign-off,
-  abstract and release bars.
-- ``make release-eco`` did not finish before this record. With mutants open
-  its bars would fail on that check, as the base's did.
 - ``make signoff`` as one command: the targets ran one by one and side by
   side in one clone.
 - The worst setup path of the base was not compared stage by stage with
   rel-3's.
+- ``make handoff`` as one target: the views of each revision were written by
+  its abutment check (``handoff-base``, ``handoff-eco``, ``handoff-flight``).

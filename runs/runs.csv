@@ -30,4 +30,5 @@ rel-3 ECO,2026-12-27,1ad5d60,release 1.2: make signoff-eco stopped in ECO 1's de
 rel-3 flight,2026-12-27,35d9078,release 1.2: make flight (three rounds) and make signoff-flight with --record: SIGNOFF OPEN (29 passed; mutants open); make release-flight: release bars FAIL on mutants alone; at eef553b the sign-off had failed parasitics on two nets,+0.549,0,+0.104,,0,705881,release_1_2.rst
 rel-4 base,2026-12-27,6d80e79,release 1.3: make closure from a clean clone and make signoff-base with --record at 0609f0f: SIGNOFF OPEN (28 passed; mutants open); make release-base: release bars FAIL on mutants alone,+0.414,0,+0.099,,0,706698,release_1_3.rst
 rel-4 flight,2026-12-27,0609f0f,release 1.3: make flight failed (round 1: seven li1 via faults; round 2: no event-chain plan within 600 um stretches); no stepping,,,,,,,release_1_3.rst
-rel-4 ECO,2026-12-27,fb5f745,release 1.3: make eco (ECO 1 191 cells and ECO 2 15 cells; both rounds route clean) and make signoff-eco with --record: ECO 1 proof passes; SIGNOFF OPEN (29 passed; mutants open); eco_cells 239; release bars not finished,+0.421,0,+0.093,,0,708904,release_1_3.rst
+rel-4 flight-2,2026-12-27,5427443,release 1.3: make flight (two rounds; round 1 left one via under a held wire at a repeater's output; round 2 routed that cell with its pins clipped: 0 violations; 0 antenna nets) and make signoff-flight with --record at d94485b: SIGNOFF OPEN (29 passed; mutants open); make release-flight: release bars FAIL on mutants alone,+0.413,0,+0.099,,0,706698,release_1_3.rst
+rel-4 ECO,2026-12-27,fb5f745,release 1.3: make eco (ECO 1 191 cells and ECO 2 15 cells; both rounds route clean) and make signoff-eco with --record: ECO 1 proof passes; SIGNOFF OPEN (29 passed; mutants open); eco_cells 239; make release-eco: release bars FAIL on mutants alone,+0.421,0,+0.093,,0,708904,release_1_3.rst

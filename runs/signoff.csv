@@ -29,16 +29,16 @@ ixia_sfp_eco,synth_cells,80177
 ixia_sfp_eco,timed_endpoints,48581
 ixia_sfp_eco,wire_length_um,2.94156e+06
 ixia_sfp_flight,bench_stall_cycles_per_frame,293
-ixia_sfp_flight,cell_area_um2,705881
+ixia_sfp_flight,cell_area_um2,706698
 ixia_sfp_flight,core_area_um2,4.87386e+06
 ixia_sfp_flight,die_area_um2,4.96975e+06
-ixia_sfp_flight,excepted_endpoints,5186
+ixia_sfp_flight,excepted_endpoints,5192
 ixia_sfp_flight,exceptions,10
-ixia_sfp_flight,hold_slack_ns,0.103509
+ixia_sfp_flight,hold_slack_ns,0.09945
 ixia_sfp_flight,max_delays_ns,12.5
 ixia_sfp_flight,period_ns,12.5
-ixia_sfp_flight,power_mw,97.3554
-ixia_sfp_flight,setup_slack_ns,0.549101
-ixia_sfp_flight,synth_cells,80144
-ixia_sfp_flight,timed_endpoints,48559
-ixia_sfp_flight,wire_length_um,2.89603e+06
+ixia_sfp_flight,power_mw,97.6851
+ixia_sfp_flight,setup_slack_ns,0.412724
+ixia_sfp_flight,synth_cells,80082
+ixia_sfp_flight,timed_endpoints,48577
+ixia_sfp_flight,wire_length_um,2.91189e+06

@@ -16,9 +16,10 @@ reset: each capture now ends within its window of the interface, with a
 status of zeros when the core has not answered, and the core answers only a
 request that it has seen low since its reset. The RTL change moves every
 stage, so rel-4 rebuilt the base from a clean clone of commit 6d80e79 (`make
-closure`) and ran the revisions' steps at 0609f0f and fb5f745, whose base
-inputs are the same: `make signoff-base`, `make release-base` and `make
-flight` at 0609f0f, `make eco` and `make signoff-eco` at fb5f745.
+closure`) and ran the revisions' steps at later commits whose base inputs
+are the same: `make signoff-base` and `make release-base` at 0609f0f, `make
+eco`, `make signoff-eco` and `make release-eco` at fb5f745, `make flight` at
+5427443, and `make signoff-flight` and `make release-flight` at d94485b.
 
 No revision is **signed off**. The base's sign-off ends `SIGNOFF OPEN` with
 mutants alone open (25 of 30 against a bar of 26), and the release bars fail
@@ -31,14 +32,11 @@ antenna, DRC, LVS, power, IR drop and the outline's die area pass.
 The ECO revision (both ECOs as an all-layer change) is rebuilt on the new
 base: ECO 1's proof passes, and its sign-off ends `SIGNOFF OPEN` on mutants
 alone as well, with 239 cells added of the 300 allowed and the frozen items
-unchanged. Its release bars did not finish before this record.
-
-The flight stepping (ECO 2 in metal only on the spares) failed on the new
-base: `make flight` left faults at seven li1 vias, at a repeater's output
-under a held wire and at the tie nets of four bank groups, and passing over
-that repeater leaves no plan for the event chains within 600 um stretches
-(runs/release_1_3.rst). Release 1.3 has no flight stepping. Release 1.2's
-(rel-3, commit 35d9078) is built on the RTL before the mend.
+unchanged. The flight stepping (ECO 2 in metal only on the spares) is
+rebuilt on the new base in two rounds of `make flight`, with no cell added
+or moved and only mcon, met1 to met4 and via to via3 changed, and its
+sign-off also ends `SIGNOFF OPEN` on mutants alone. The release bars fail
+each of the three revisions on mutants alone.
 
 ![routed design](runs/6_final.png)
 
@@ -88,25 +86,22 @@ the 3.09 mW that the view gives each macro on the workload, so 27 mW of the
 ## Flight stepping
 
 ECO 2 alone as a metal-only stepping of the base (`ixia_sfp_flight`, `make
-flight`, doc/integration.rst *Flight stepping*). On release 1.3's base `make
-flight` fails (runs/release_1_3.rst), so the figures below are release 1.2's
-stepping (rel-3, commit 35d9078, runs/release_1_2.rst), built on the RTL
-before the ring's mend. `signoff/ixia_sfp_flight.toml` still lists rel-3's
-changed nets as its frozen exceptions.
+flight`, doc/integration.rst *Flight stepping*). Figures are from release
+1.3, the run rel-4 (`make flight` at 5427443, its sign-off at d94485b, on the
+base of 6d80e79, runs/release_1_3.rst).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| proof | against the base RTL with ECO 2's patch alone | sign-off's equiv: 10,625 registers, 100 outputs and 513 macro inputs proved against the synthesis of the flight RTL | met |
-| frozen | base layers, placement, clock tree, ports, pins, pin order, outline kept | sign-off's frozen: 16 of 16, 0 changes outside the 48 exceptions | met |
-| cells | none added or moved | 0 added, 0 moved; 54 spares used, 36 of them repeaters | met |
-| unchanged wiring | every net outside the patch held, clock nets first | 1,226 clock and 82,792 signal nets the same as the base's; 97 nets changed, 50 of them new | met |
+| proof | against the base RTL with ECO 2's patch alone | sign-off's equiv: 10,628 registers, 100 outputs and 513 macro inputs proved against the synthesis of the flight RTL | met |
+| frozen | base layers, placement, clock tree, ports, pins, pin order, outline kept | sign-off's frozen: 16 of 16, 0 changes outside the 44 exceptions | met |
+| cells | none added or moved | 0 added, 0 moved; 51 spares used, 33 of them repeaters | met |
+| unchanged wiring | every net outside the patch held, clock nets first | 1,226 clock and 82,677 signal nets the same as the base's; 90 nets changed, 47 of them new | met |
 | mask set | at most mcon, met1 to met4 and via to via3 | mcon, met1 to met4, via to via3; li1 and every other layer the base's (`make flight-compare`) | met |
-| timing | the base's limits | setup +0.549 ns at ss, hold +0.104 ns (every corner and mode); flag +7.138 ns at ss through eight `buf_8` repeaters, hold +0.482 ns; loop +4.606 ns (base +4.611) | met |
+| timing | the base's limits | setup +0.413 ns at ss, hold +0.099 ns (every corner and mode); flag +6.898 ns at ss through a `buf_4` and seven `buf_8` repeaters, hold +0.468 ns; loop +5.353 ns (base +5.363) | met |
 | antenna, DRC, LVS, parasitics | clean | 0 antenna nets, 0 DRC markers, LVS clean; every net extracted whole | met |
-| scan | every chain shifts, the flag's spare flop in its chain | the scan simulation shifts all nine chains (10,657 flip-flops) | met |
+| scan | every chain shifts, the flag's spare flop in its chain | the scan simulation shifts all nine chains (10,660 flip-flops) | met |
 | abutment | as the base | `make check-abutment-flight` passes | met |
 | sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 passed, mutants 25 of 30 (the base's five survivors); the release bars fail it on mutants alone | open |
-| rebuilt on release 1.3's base | `make flight` with its sign-off | `make flight` fails: seven li1 via faults in round 1, no event-chain plan within 600 um stretches in round 2 | open |
 
 ## RTL freeze
 
@@ -141,7 +136,7 @@ runs/release_1_3.rst).
 | setup, hold | as the base | +0.421 ns at ss, +0.093 ns at ff | met |
 | abutment | as the base | `make check-abutment-eco` passes on the ECO revision's abstract | met |
 | sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 checks pass; mutants 25 of 30, the base's five survivors (listed in `signoff/pending`) | open |
-| release bars | SIGNOFF PASS | base: fails on mutants alone; ECO revision: not finished before this record | open |
+| release bars | SIGNOFF PASS | base and ECO revision: fail on mutants alone | open |
 
 ## Status
 
@@ -160,11 +155,12 @@ Closed:
 - the ring's status capture bounded to its window whatever the core's reset
   does, with the bench's captures around core resets (part of the
   `reset_core` run), which fail on the RTL before the mend
-- the base and the ECO revision built and judged from one clean clone
-  (rel-4 in runs/release_1_3.rst), with the scan shift simulation through all
-  nine chains of each closed database, the abutment check of each abstract,
-  `make window-gating` and the release bars; the base and the flight stepping
-  of release 1.2 likewise (rel-3 in runs/release_1_2.rst); both revisions of release 1.1
+- the base, the ECO revision and the flight stepping built and judged from
+  one clean clone (rel-4 in runs/release_1_3.rst), with the scan shift
+  simulation through all nine chains of each closed database, the abutment
+  check of each abstract, `make window-gating` and the release bars; the base
+  and the flight stepping of release 1.2 likewise (rel-3 in
+  runs/release_1_2.rst); both revisions of release 1.1
   from one clean checkout by `make signoff` (rel-2 in runs/release_1_1.rst,
   rel-1 in runs/release.rst; earlier base runs in runs/signoff_clean.rst)
 - supply grid on the chip's met5 grid of 39.44 um, whose 46 periods fill the
@@ -173,8 +169,7 @@ Closed:
   doc/design_review.rst)
 - hand-off views: `make handoff` writes GDS, LEF (R0 only), Liberty at ss,
   tt and ff (a session each), netlist, SPEF and the resolved SDC of both
-  modes (the base and the ECO revision in rel-4, the flight stepping in
-  rel-3)
+  modes (all three revisions in rel-4)
 - RTL freeze with the outline
 - the ECO design (doc/eco.rst), reviewed once with 16 findings taken into it
   (doc/design_review.rst, findings 19 to 34)
@@ -193,13 +188,13 @@ Closed:
 - the flight stepping (`make flight`): ECO 2 mapped onto the spares with no
   cell added or moved, routed in a scratch session with every other net held
   and spliced into the base, its new pin vias kept inside their pins' li1 and
-  clear of held wires (`flow/flight_vias.py`), spares whose pins take no via
-  passed over in a further round, and compared net by net and mask by mask
+  clear of held wires (`flow/flight_vias.py`), a cell whose pin takes no via
+  routed again with its pins clipped clear of held wires, and a spare that
+  still fails passed over, in further rounds, and compared net by net and mask by mask
   with the base (`make flight-compare`: mcon, met1 to met4 and via to via3
   change, li1 and every other layer do not); the flight RTL and bench
   patches pass the bench and the four-state check (`make flight-bench`,
-  `make flight-xprop`); sign-off passes every check but mutants (rel-3, on
-  the RTL before the ring's mend)
+  `make flight-xprop`); sign-off passes every check but mutants (rel-4)
 - the routing, antenna and fill steps of the closure and ECO rounds are one
   file, `flow/route_tail.tcl`
 
@@ -209,15 +204,8 @@ Open:
   revision. Sign-off's proof of mutant 1 cuts out the clock gates and so
   compares the gate's own test pin, which differs from reset; `make
   window-gating` proves that no output of the lane shows it (runs/mutants.rst)
-- the flight stepping on release 1.3's base: `make flight` leaves seven li1
-  via faults in its first round (a `buf_8` output under a held met1 wire, and
-  the rerouted tie nets of bank groups 0, 2, 3 and 6, whose vias at the tied
-  `sedfxtp_1` pins stand 15 to 125 nm from met1 of the same net), and with
-  that repeater passed over no event-chain plan keeps to 600 um stretches
-  (602.5 um is needed). Its sign-off, abstract and release bars are not done
-  on the mended RTL (runs/release_1_3.rst)
 - `make signoff` as one command over all three revisions: rel-4 ran its
-  targets one by one and side by side, and the flight stepping failed
+  targets one by one and side by side
 - the capture window of a capture that waited behind a sooner one has no
   spare edge: the core's answer is seen at its last edge (the bench reads
   the load at edge 9 after the first `ring_cap`), so any added latency in
@@ -228,10 +216,10 @@ Open:
   in
 - spare cell area: 0.52% of the cell area against the plan's 0.5%, since the
   repeater pairs are `buf_8` for the antenna rule
-- on release 1.2's base the flight stepping needed three rounds: two `buf_8`
-  outputs lie under held wires on both li1 bars and take no via, and the
-  router set one input's via on a held wire; the spares are passed over,
-  which the specification's spare section describes
+- the router takes a pin's access points from one cell of each master and
+  orientation, so the flight stepping's first round can set a via under a
+  held wire (in rel-4 at one `buf_8` output); the next round mends it by
+  clipping that cell's pins, which costs a round of about 7 minutes
 
 ## Use
 
@@ -263,7 +251,8 @@ made by separate makes side by side once `make closure` has run. In rel-4
 the base took 2 hours 18 minutes from an empty folder to its closed
 database on 8 threads (66 minutes of it in the routing stage and 49 in the
 closure round), its checks and sign-off 39 minutes, `make eco` 63 minutes
-on 12 threads and its sign-off 36 minutes.
+on 12 threads and its sign-off 36 minutes, `make flight` 20 minutes on 8
+threads and its sign-off 51 minutes.
 
 The ECO revision is built beside the base:
 
@@ -281,7 +270,7 @@ The ECO revision is built beside the base:
 | `make flight-bench` | runs the flight bench through `signoff/ixia_sfp_flight.toml` (design and bench checks) |
 | `make flight-xprop` | the four-state check on the flight RTL |
 | `make flight-synth` | synthesizes the flight RTL, the reference of the flight revision's proof |
-| `make flight` | the flight stepping on the base's closed database: patch derived onto the spares (`flow/flight_derive.py`), applied with no cell added (`flow/flight_patch.tcl`), changed nets routed with every other net held (`flow/flight_route.py`), pin vias kept in their pins' li1 and clear of held wires (`flow/flight_vias.py`); spares whose pins take no via are passed over in up to five rounds |
+| `make flight` | the flight stepping on the base's closed database: patch derived onto the spares (`flow/flight_derive.py`), applied with no cell added (`flow/flight_patch.tcl`), changed nets routed with every other net held (`flow/flight_route.py`), pin vias kept in their pins' li1 and clear of held wires (`flow/flight_vias.py`); a cell whose pin takes no via is routed again with its pins clipped, and a spare that still fails is passed over, in up to five rounds |
 | `make flight-compare` | the frozen exceptions against the changed nets (`flow/flight_except.py`), every unchanged net's wiring against the base's (`flow/compare_layout.py --held`) and the masks layer by layer (`flow/compare_gds.py`, which fails on a layer outside mcon, met1 to met4 and via to via3) |
 | `make signoff-flight` | the flight revision's sign-off with `flight-compare`, its abutment check and scan simulation; `handoff-flight`, `check-abutment-flight`, `release-flight` and `report-flight` as for the other revisions |
 
@@ -289,7 +278,7 @@ The ECO revision is built beside the base:
 
 | release | commit | run | what changed |
 |---|---|---|---|
-| 1.3 | fb5f745 (base inputs as 6d80e79) | rel-4 (runs/release_1_3.rst) | the ring's status capture bounded to its window around core resets; the base and the ECO revision rebuilt; the flight stepping not rebuilt |
+| 1.3 | d94485b (base inputs as 6d80e79) | rel-4 (runs/release_1_3.rst) | the ring's status capture bounded to its window around core resets; all three revisions rebuilt |
 | 1.2 | 35d9078 (base inputs as 1ad5d60) | rel-3 (runs/release_1_2.rst) | 379 spare cells and the kept event registers in the base; the flight stepping `ixia_sfp_flight`; the ECO revision not rebuilt |
 | 1.1 | 1fe4b05 | rel-2 (runs/release_1_1.rst) | met5 straps on the 39.44 um chip grid, abstract R0 only, abutment check |
 | 1.0 | 1547d90 | rel-1 (runs/release.rst) | first release of both revisions |
@@ -302,10 +291,10 @@ and `make signoff-flight`, then `make release-base release-flight` and `make
 handoff-base handoff-flight`; `make signoff`, `make release` and `make
 handoff` at that commit also build the ECO revision, whose routing did not
 converge in rel-3. Release 1.3 as rel-4 ran it: `make closure`, then `make signoff-base
-release-base` beside `make eco signoff-eco`, whose abutment checks write the
-views of both revisions (`make handoff-base`, `make handoff-eco`); `make
-flight` fails at that commit, and `make release-eco` did not finish before
-this record.
+release-base` beside `make eco signoff-eco`, then `make release-eco`, `make
+flight`, and `make signoff-flight` beside `make release-flight`; the
+sign-offs' abutment checks write the views of each revision (`make
+handoff-base`, `handoff-eco`, `handoff-flight`).
 
 ## Layout of the repository
 
