@@ -84,6 +84,9 @@ Verdicts
    * - ``make flight`` at 5427443
      - 1,188
      - two rounds; the second routed clean with one repeater clipped
+   * - ``make flight`` at 2cfbf2d
+     - 1,299
+     - the same database as at 5427443
    * - ``make eco`` at 0609f0f
      - 4,901
      - ECO 1 routed clean; ECO 2 stopped at the placement check after the
@@ -210,7 +213,10 @@ output kept the ends of its four strips between ``coef_c[15]`` and the
 
 ``make flight`` at 5427443 (8 threads, 1,188 s) then took two rounds: the
 first left the one fault at ``flight_event_4_2``, and the second routed the
-clipped repeater clean.
+clipped repeater clean. At 2cfbf2d, whose change to the stepping's scripts is
+a comment and two log lines, ``make flight`` ran again (1,299 s) and wrote
+the same routed DEF and database, byte for byte, and a GDS in which
+``compare_gds.py`` finds no layer changed.
 
 .. code-block:: text
 

@@ -19,7 +19,8 @@ stage, so rel-4 rebuilt the base from a clean clone of commit 6d80e79 (`make
 closure`) and ran the revisions' steps at later commits whose base inputs
 are the same: `make signoff-base` and `make release-base` at 0609f0f, `make
 eco`, `make signoff-eco` and `make release-eco` at fb5f745, `make flight` at
-5427443, and `make signoff-flight` and `make release-flight` at d94485b.
+5427443 (and at 2cfbf2d, with the same database), and `make signoff-flight`
+and `make release-flight` at d94485b.
 
 No revision is **signed off**. The base's sign-off ends `SIGNOFF OPEN` with
 mutants alone open (25 of 30 against a bar of 26), and the release bars fail
