@@ -353,11 +353,29 @@ with the base's five survivors. ``make release-eco`` fails on mutants
 alone (``SIGNOFF FAIL``, 30 passed). ``runs/signoff.csv`` holds rel-4's
 figures of all three revisions.
 
+One command
+-----------
+
+At 5014ed0 ``make signoff SIGNOFF_CORES=10`` ran in the same clone in 8,559
+s and ended with exit status 0. Every stage kept its stamp, so it rebuilt no
+database and ran the three sign-offs with the project's checks (four-state
+checks, ``make window-gating``, scan simulations, the flight's comparisons
+and the abutment checks, which write the three revisions' views):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ixia_sfp (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN ixia_sfp_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN ixia_sfp_flight (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Setup and hold are those of the runs above (+0.414 / +0.099, +0.421 /
++0.093 and +0.413 / +0.099 ns), and ``runs/signoff.csv`` came out unchanged.
+
 Not done
 --------
 
-- ``make signoff`` as one command: the targets ran one by one and side by
-  side in one clone.
+- ``make signoff`` from a clean checkout in one command: the databases were
+  built target by target, and the one command ran on them (above).
 - The worst setup path of the base was not compared stage by stage with
   rel-3's.
 - ``make handoff`` as one target: the views of each revision were written by

@@ -33,3 +33,4 @@ rel-4 flight,2026-12-27,0609f0f,release 1.3: make flight failed (round 1: seven 
 rel-4 flight-2,2026-12-27,5427443,release 1.3: make flight (two rounds; round 1 left one via under a held wire at a repeater's output; round 2 routed that cell with its pins clipped: 0 violations; 0 antenna nets) and make signoff-flight with --record at d94485b: SIGNOFF OPEN (29 passed; mutants open); make release-flight: release bars FAIL on mutants alone,+0.413,0,+0.099,,0,706698,release_1_3.rst
 rel-4 ECO,2026-12-27,fb5f745,release 1.3: make eco (ECO 1 191 cells and ECO 2 15 cells; both rounds route clean) and make signoff-eco with --record: ECO 1 proof passes; SIGNOFF OPEN (29 passed; mutants open); eco_cells 239; make release-eco: release bars FAIL on mutants alone,+0.421,0,+0.093,,0,708904,release_1_3.rst
 rel-4 flight-3,2026-12-27,2cfbf2d,release 1.3: make flight again after a comment change of its script: the same routed DEF and database byte for byte; compare_gds finds no layer changed,+0.413,0,+0.099,,0,706698,release_1_3.rst
+rel-4 signoff,2026-12-28,5014ed0,release 1.3: make signoff as one command in rel-4's clone with every stage kept: SIGNOFF OPEN for the base (28 passed) and the ECO revision and the flight stepping (29 passed); mutants open in each; 8559 s,+0.413,0,+0.093,,0,706698,release_1_3.rst

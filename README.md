@@ -20,7 +20,8 @@ closure`) and ran the revisions' steps at later commits whose base inputs
 are the same: `make signoff-base` and `make release-base` at 0609f0f, `make
 eco`, `make signoff-eco` and `make release-eco` at fb5f745, `make flight` at
 5427443 (and at 2cfbf2d, with the same database), and `make signoff-flight`
-and `make release-flight` at d94485b.
+and `make release-flight` at d94485b. `make signoff` at 5014ed0 then ran the
+three sign-offs again in one command, with the same results.
 
 No revision is **signed off**. The base's sign-off ends `SIGNOFF OPEN` with
 mutants alone open (25 of 30 against a bar of 26), and the release bars fail
@@ -205,8 +206,10 @@ Open:
   revision. Sign-off's proof of mutant 1 cuts out the clock gates and so
   compares the gate's own test pin, which differs from reset; `make
   window-gating` proves that no output of the lane shows it (runs/mutants.rst)
-- `make signoff` as one command over all three revisions: rel-4 ran its
-  targets one by one and side by side
+- `make signoff` from a clean checkout: at 5014ed0 it ran as one command in
+  rel-4's clone (8,559 s on 10 threads), where every stage kept its stamp, so
+  it ran the three sign-offs and the project's checks but rebuilt nothing;
+  rel-4 built the databases target by target
 - the capture window of a capture that waited behind a sooner one has no
   spare edge: the core's answer is seen at its last edge (the bench reads
   the load at edge 9 after the first `ring_cap`), so any added latency in
