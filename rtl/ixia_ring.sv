@@ -57,6 +57,7 @@ module ixia_ring #(
   logic                   acknowledge;
   logic                   acknowledge_seen;
   logic [1:0]             left;
+  logic                   first_edge;
   logic                   last_edge;
   logic [STATUS_BITS-1:0] status_hold;
   logic                   load_status;
@@ -64,15 +65,21 @@ module ixia_ring #(
   logic                   shift_clk;
   logic                   shadow_clk;
 
-  // A capture's window ends 4 edges after the edge that starts it with
-  // ring_cap, or 3 after the one that starts a capture that waited. Its status
-  // is loaded at the first edge of the window with the acknowledge seen and
-  // ring_en low, so that a shift is never mixed with a load. At the window's
-  // last edge without the acknowledge the field is loaded with zeros, and the
-  // capture ends either way.
+  // A capture starts at the edge that takes its ring_cap, or at the first edge
+  // after the end of the capture in progress, which serves every ring_cap that
+  // came while it ran. The request is therefore low for at least one edge
+  // between two captures, long enough for the core to see it low and drop the
+  // acknowledge. A capture's window ends 4 edges after the edge that starts it
+  // with ring_cap, or 3 after the one that starts a capture that waited. Its
+  // status is loaded at the first edge of the window from the 2nd on with the
+  // acknowledge seen and ring_en low, so that a shift is never mixed with a
+  // load. At the 1st edge the synchronizer may still show the acknowledge of
+  // the capture before, and the answer to this one is seen at the 3rd. At the
+  // window's last edge without the acknowledge the field is loaded with zeros,
+  // and the capture ends either way.
   assign last_edge = request && left == 2'd0;
-  assign load_status = request && !ring_en && (acknowledge_seen || left == 2'd0);
-  assign start_capture = (ring_cap || waiting) && !request && !acknowledge_seen;
+  assign load_status = request && !ring_en && ((acknowledge_seen && !first_edge) || left == 2'd0);
+  assign start_capture = (ring_cap || waiting) && !request;
   assign ring_sdo = shift[0];
 
   ixia_sync acknowledge_sync (
@@ -132,6 +139,7 @@ module ixia_ring #(
       request <= 1'b0;
       waiting <= 1'b0;
       left <= '0;
+      first_edge <= 1'b0;
     end else begin
       alive <= 1'b1;
       if (ring_upd) begin
@@ -147,6 +155,7 @@ module ixia_ring #(
       end else if (request) begin
         left <= left - 2'd1;
       end
+      first_edge <= start_capture;
       if (start_capture) begin
         waiting <= 1'b0;
       end else if (ring_cap) begin
