@@ -31,7 +31,7 @@
      fd = $fopen(path, "r");
      if (fd == 0)
        fatal({"cannot open ", path});
-@@ -1971,6 +1971,7 @@
+@@ -2069,6 +2069,7 @@
        end
        default: fatal({"unknown test ", test});
      endcase
@@ -39,7 +39,7 @@
      void'($value$plusargs("gaps=%d", gaps));
      void'($value$plusargs("tlm_mode=%d", tlm_mode));
      void'($value$plusargs("srf_mode=%d", srf_mode));
-@@ -2007,4 +2008,6 @@
+@@ -2107,4 +2108,6 @@
      finish_run();
    end
  

@@ -17,7 +17,7 @@
  
    localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULT = {
      9'd32,
-@@ -108,7 +109,7 @@
+@@ -115,7 +116,7 @@
        end
        if (load_status) begin
          shift[RING_BITS-1:SHADOW_BITS] <= acknowledge_seen
@@ -26,7 +26,7 @@
        end else if (ring_en && !ring_cap) begin
          shift[RING_BITS-1:SHADOW_BITS] <= {ring_sdi, shift[RING_BITS-1:SHADOW_BITS+1]};
        end
-@@ -185,6 +186,21 @@
+@@ -194,6 +195,21 @@
      .q     (ring_alive)
    );
  
@@ -48,7 +48,7 @@
    // status snapshot
    // After a core reset the core answers only a request that it has seen low,
    // so that a request from before the reset, which the ring may have seen
-@@ -209,7 +225,7 @@
+@@ -218,7 +234,7 @@
  
    always_ff @(posedge clk) begin
      if (answer) begin

@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/ixia_sfp_flight.svh
-@@ -0,0 +1,185 @@
+@@ -0,0 +1,232 @@
 +  // cases of the flight stepping
 +  // The tie-break's cases stay out, because this stepping keeps the
 +  // lowest-index rule on a tie.
@@ -17,7 +17,7 @@
 +  function automatic void eco_runs(string test, ref string cases[$]);
 +    if (test == "saturation") begin
 +      cases.push_back("sticky");
-+      cycle_limit += 150000;
++      cycle_limit += 210000;
 +    end
 +  endfunction
 +
@@ -35,6 +35,15 @@
 +        command.op = OP_SAT_SWEEP;
 +        command.first = value[63:0];
 +        command.second = {32'(first), other[31:0]};
++        command.count = trials;
++      end
++      "sat_chain": begin
++        int b;
++        int c;
++        void'($sscanf(line, "%s %h %d %d %d %h", word, value, b, c, trials, other));
++        command.op = OP_SAT_CHAIN;
++        command.first = {other[31:0], value[31:0]};
++        command.second = {32'(b), 32'(c)};
 +        command.count = trials;
 +      end
 +      "cap_ring_reset":
@@ -136,6 +145,44 @@
 +               first + early - 1, first + early);
 +  endtask
 +
++  // A chain of captures as in the base bench's capture chain, with a photon to
++  // a full bin taken at the 4th clk edge after edge c, about 40 to 50 ns after
++  // that ring_cap. The capture at edge c is loaded by edge c + 4 from a
++  // snapshot taken before the photon's saturation event, so the flag must show
++  // in exactly one of that capture and the next.
++  task automatic saturation_chain(logic [31:0] data, int b, int c, int trials, logic [31:0] status, string where);
++    for (int i = 0; i < trials; i++) begin
++      string label = $sformatf("%s, ring_cap at edges 0, %0d and %0d, trial %0d", where, b, c, i);
++      logic [RING_BITS-1:0] value;
++      logic [31:0] other;
++      bit first_flag;
++      bit second_flag;
++      realtime zero_edge;
++      wait_quiet(label);
++      ring_take();
++      @(negedge ring_clk);
++      zero_edge = $realtime + 0.5 * ring_period_ns;
++      fork
++        photon_at(zero_edge + real'(c) * ring_period_ns, 4, data, label);
++      join_none
++      chain_edges(b, c, value);
++      other = value[RING_BITS-1:CONFIG_BITS];
++      other[SATURATED_BIT] = 1'b0;
++      if (value[CONFIG_BITS-1:0] != shadow_expected)
++        fail($sformatf("%s: configuration read %056h, expected %056h", label, value[CONFIG_BITS-1:0],
++                       shadow_expected));
++      if (other != status)
++        fail($sformatf("%s: status read %08h, expected %08h apart from the saturation flag", label,
++                       value[RING_BITS-1:CONFIG_BITS], status));
++      first_flag = value[CONFIG_BITS+SATURATED_BIT];
++      read_status(second_flag, status, label);
++      ring_give();
++      if (first_flag == second_flag)
++        fail($sformatf("%s: saturation flag read %b in the chain's last capture and %b in the next", label,
++                       first_flag, second_flag));
++    end
++  endtask
++
 +  // ring reset after the core took the snapshot and before the ring loads it
 +  task automatic capture_ring_reset(string where);
 +    wait_quiet(where);
@@ -194,7 +241,7 @@
      OP_RING_RESET, OP_RING_NOISE, OP_NOISE, OP_UPDATE, OP_SHIFT, OP_UPD_DELAY,
 -    OP_UPD_RING_RESET, OP_CAPTURE, OP_ALT, OP_ALT_END, OP_PASS, OP_RELOAD_RESET, OP_RELOAD_UPDATE
 +    OP_UPD_RING_RESET, OP_CAPTURE, OP_ALT, OP_ALT_END, OP_PASS, OP_RELOAD_RESET, OP_RELOAD_UPDATE,
-+    OP_SAT_SWEEP, OP_CAP_RING_RESET, OP_CAP_CORE_RESET, OP_DRAIN
++    OP_SAT_SWEEP, OP_SAT_CHAIN, OP_CAP_RING_RESET, OP_CAP_CORE_RESET, OP_DRAIN
    } op_t;
  
    typedef struct {
@@ -211,16 +258,19 @@
          "ring_noise": command.op = OP_RING_NOISE;
          "reload_reset": command.op = OP_RELOAD_RESET;
          "alt": command.op = OP_ALT;
-+        "sat_sweep", "cap_ring_reset", "cap_core_reset", "drain": eco_command(line, command);
++        "sat_sweep", "sat_chain", "cap_ring_reset", "cap_core_reset", "drain": eco_command(line, command);
          default: fatal($sformatf("%s:%0d: unknown command %s", path, line_number, word));
        endcase
        commands.push_back(command);
-@@ -1179,6 +1181,14 @@
+@@ -1179,6 +1181,17 @@
            reload_reset(i, where);
          OP_RELOAD_UPDATE:
            reload_update(command.count, command.word, i, where);
 +        OP_SAT_SWEEP:
 +          saturation_sweep(command.first[31:0], int'(command.second[63:32]), command.count, command.second[31:0], where);
++        OP_SAT_CHAIN:
++          saturation_chain(command.first[31:0], int'(command.second[63:32]), int'(command.second[31:0]),
++                           command.count, command.first[63:32], where);
 +        OP_CAP_RING_RESET:
 +          capture_ring_reset(where);
 +        OP_CAP_CORE_RESET:
@@ -230,7 +280,7 @@
          OP_ALT_END: begin
            int demand;
            wait_quiet(where);
-@@ -1971,6 +1981,7 @@
+@@ -2069,6 +2082,7 @@
        end
        default: fatal({"unknown test ", test});
      endcase
@@ -238,7 +288,7 @@
      void'($value$plusargs("gaps=%d", gaps));
      void'($value$plusargs("tlm_mode=%d", tlm_mode));
      void'($value$plusargs("srf_mode=%d", srf_mode));
-@@ -2007,4 +2018,6 @@
+@@ -2107,4 +2121,6 @@
      finish_run();
    end
  

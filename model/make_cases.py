@@ -988,6 +988,15 @@ def case_sticky():
         block.accept([full])
     block.snapshot()
 
+    # a photon to the full bin just after the last ring_cap of a chain whose
+    # capture at the middle edge waited, reported by that capture or the next
+    status = block.status()
+    for b, c in ((1, 9), (1, 10), (2, 10)):
+        case.emit("sat_chain", "%08x" % full, b, c, 4, "%08x" % status)
+        for _ in range(4):
+            block.accept([full])
+            block.snapshot()
+
     # a snapshot that a ring reset leaves unread takes the flag with it
     send([full])
     block.snapshot()

@@ -1453,6 +1453,104 @@ module ixia_sfp_tb;
     plain_end(where);
   endtask
 
+  // A chain of captures: ring_cap at edges 0, b and c, ring_en low up to edge
+  // c + 4, and the register shifted out from edge c + 5. The task starts at a
+  // negedge of ring_clk whose next posedge is edge 0.
+  task automatic chain_edges(int b, int c, output logic [RING_BITS-1:0] value);
+    ring_cap <= 1'b1;
+    ring_en <= 1'b0;
+    for (int e = 1; e <= c + 4; e++) begin
+      @(negedge ring_clk);
+      ring_cap <= e == b || e == c;
+      ring_en <= 1'b0;
+    end
+    for (int i = 0; i < RING_BITS; i++) begin
+      @(negedge ring_clk);
+      value[i] = ring_sdo;
+      ring_cap <= 1'b0;
+      ring_en <= 1'b1;
+      ring_sdi <= 1'b0;
+    end
+    @(negedge ring_clk);
+    ring_en <= 1'b0;
+  endtask
+
+  // The capture at edge b waits behind the one at edge 0, and the one at edge
+  // c comes 8 or more edges after b, so its field is due by edge c + 4. A
+  // record is loaded lead ns before edge c, after the snapshot of the capture
+  // at edge b, and the status shifted out must show it.
+  task automatic chain_record(int b, int c, real lead, string where);
+    realtime ring_ref;
+    realtime clk_ref;
+    realtime a_edge;
+    realtime marker_at;
+    real actual;
+    int k;
+    int j;
+    logic [RING_BITS-1:0] value;
+    wait_quiet(where);
+    plain_photons_at(280, 9);
+    idle_tags();
+    repeat (12) @(posedge clk);
+    ring_take();
+    @(posedge ring_clk);
+    ring_ref = $realtime;
+    @(posedge clk);
+    clk_ref = $realtime;
+
+    // the record is loaded at the clk edge MARKER_TO_RECORD - 1 after the one
+    // that takes the marker
+    k = int'($ceil((clk_ref + real'(MARKER_TO_RECORD + 1) * period_ns + lead - real'(c) * ring_period_ns -
+                    ring_ref) / ring_period_ns));
+    a_edge = ring_ref + real'(k) * ring_period_ns;
+    j = int'($floor((a_edge + real'(c) * ring_period_ns - lead - real'(MARKER_TO_RECORD - 1) * period_ns - clk_ref) /
+                    period_ns + 0.5));
+    marker_at = clk_ref + real'(j) * period_ns;
+    actual = a_edge + real'(c) * ring_period_ns - marker_at - real'(MARKER_TO_RECORD - 1) * period_ns;
+    if (actual < 100.0 || actual > 200.0 || j < 2)
+      fatal($sformatf("%s: record planned %0.3f ns before edge %0d, marker at clk edge %0d", where, actual, c, j));
+
+    fork
+      begin
+        repeat (j - 1) @(posedge clk);
+        settle();
+        plain_frame_end(1);
+        tag_valid = 1'b1;
+        tag_data = 32'h8000_0000;
+        @(posedge clk);
+        if (!tag_ready)
+          fail($sformatf("%s: marker not taken at the planned clk edge", where));
+        settle();
+        tag_valid = 1'b0;
+        plain_marker_cycle = last_marker_cycle;
+      end
+      begin
+        repeat (k) @(negedge ring_clk);
+        chain_edges(b, c, value);
+      end
+    join
+    ring_give();
+    plain_latencies(0, where);
+    if (value[CONFIG_BITS-1:0] != shadow_expected)
+      fail($sformatf("%s: configuration read %056h, expected %056h", where, value[CONFIG_BITS-1:0], shadow_expected));
+    if (value[RING_BITS-1:CONFIG_BITS] != plain_status)
+      fail($sformatf("%s: status read %08h, expected %08h with the record loaded %0.3f ns before edge %0d", where,
+                     value[RING_BITS-1:CONFIG_BITS], plain_status, actual, c));
+  endtask
+
+  task automatic capture_chains();
+    string where = "capture chain";
+    int spacing[3][2] = '{'{1, 9}, '{1, 10}, '{2, 10}};
+    int errors_before = errors;
+    foreach (spacing[n])
+      for (int t = 0; t < 4; t++)
+        chain_record(spacing[n][0], spacing[n][1], 110.0 + 25.0 * real'(t),
+                     $sformatf("%s, ring_cap at edges 0, %0d and %0d, trial %0d", where, spacing[n][0],
+                               spacing[n][1], t));
+    plain_end(where);
+    $display("%s: 12 chains read back, %0d errors", where, errors - errors_before);
+  endtask
+
   // records and status around core resets, frames with and without a surface
   task automatic surfaces_around_resets();
     string where = "surfaces around core resets";
@@ -1989,8 +2087,10 @@ module ixia_sfp_tb;
 
     foreach (cases[n])
       run_case(cases[n]);
-    if (test == "cases")
+    if (test == "cases") begin
       frame_end_timing();
+      capture_chains();
+    end
     if (test == "reset_core")
       surfaces_around_resets();
     if (test == "reset_core" || test == "ring_core_reset")
