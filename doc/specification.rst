@@ -405,15 +405,29 @@ Status
 core takes the status snapshot between two core cycles, holds it, and raises
 the acknowledge. When the ring sees the acknowledge it loads the status field
 of the shift register from the snapshot and drops the request, and the core
-then drops the acknowledge. A new request waits until the acknowledge is low.
+then drops the acknowledge.
+
+A capture starts at the ``ring_clk`` edge that takes its ``ring_cap``, or,
+when a capture is in progress, at the first edge after that one ends. One
+capture serves every ``ring_cap`` that came while the one before it ran. The
+request is thus low for at least one ``ring_clk`` cycle between two captures,
+in which the core sees it low and drops the acknowledge; a new request does
+not wait for the acknowledge to be seen low in the ring. The acknowledge
+synchronizer may still show the acknowledge of the capture before at the 1st
+edge of a window, so the load takes the acknowledge from the 2nd edge on.
 
 Each capture has a window that ends at the 4th ``ring_clk`` edge after the
 edge that starts it with ``ring_cap``. A capture that waited behind an earlier
-one gets 3 edges from its start, so that its window still ends within 8 edges
-of its own ``ring_cap``. The load waits for an edge of the window with
+one gets 3 edges from its start. The load waits for an edge of the window with
 ``ring_en`` low. At the last edge of the window without the acknowledge the
 status field is loaded with zeros, and the capture ends either way. In normal
-operation the acknowledge is seen in time for the load at the 3rd edge.
+operation the acknowledge is seen in time for the load at the 3rd edge, so
+captures in a chain load every 4 edges: a capture that waited starts at most
+3 edges after its ``ring_cap`` and loads at most 6 after it, and a
+``ring_cap`` 8 or more edges after the one before finds no capture in
+progress and loads 3 edges after it. Where windows end with zeros, a capture
+that waited still ends within 8 edges of its ``ring_cap`` and any other
+within 4.
 
 The request is 0 while the ring is in reset and the acknowledge is 0 while the
 core is in reset. After a core reset the ring may still see the acknowledge

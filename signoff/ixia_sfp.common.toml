@@ -93,7 +93,7 @@ reason = "The status acknowledge of the four-phase handshake enters the ring thr
 [[crossing]]
 scheme = "qualified"
 from = ["ring/status_hold"]
-reason = "The status snapshot is written only in the core cycle in which the acknowledge rises, for a request that the core has seen low since its last reset. The ring loads it only while that request is high and the synchronized acknowledge is seen, and the next write needs the ring to drop the request and see the acknowledge fall, so the snapshot never changes while the ring can load it. A core reset drops the acknowledge without a write, and the request from before it is not answered again."
+reason = "The status snapshot is written only in the core cycle in which the acknowledge rises, for a request that the core has seen low since its last reset, within 4 core cycles of the request's rise. The ring loads it only while that request is high, from the 2nd ring_clk edge of its window on, with the synchronized acknowledge seen, and drops the request at the load. The next write needs the core to see the request low and then high again, which the ring raises no sooner than the next edge, so the snapshot never changes while the ring can load it. A core reset drops the acknowledge without a write, and the request from before it is not answered again."
 
 [power]
 workload = "test=workload"
