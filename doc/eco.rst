@@ -187,9 +187,11 @@ bank's saturating increment and is reused where a net of the database
 computes it; otherwise it is a 16-input AND (about 5 cells a bank). The
 snapshot enable (the core's answer, ``request_seen`` and ``armed`` and not
 ``acknowledge``) already exists as the enable of ``status_hold``. The load
-with the acknowledge seen (``request`` and ``acknowledge_seen`` and not
-``ring_en``) is reused where a net computes it, and is otherwise made from
-those registers and ``ring_en``.
+with the acknowledge seen (``load_status`` and ``acknowledge_seen``: the
+request high, ``ring_en`` low, the acknowledge seen, and the window past its
+1st edge or at its last) is reused where a net computes it, and is otherwise
+made from ``load_status`` and ``acknowledge_seen``, or, in the ECO revision,
+from the ring's registers and ``ring_en``.
 
 Ten flip-flops are added:
 

@@ -581,40 +581,60 @@ def eco2(netlist, simulator, places, patch, args, names):
          enable=(found[0], found[1]))
     report["flag"] = {"snapshot": found[0], "complement": found[1], "cells": len(patch.cells) - before}
 
-    # status load into shift[P+109], at a load with the acknowledge seen; the
-    # load at the end of a window without it leaves the zero of old_d
+    # status load into shift[P+109], at a load with the acknowledge seen, that
+    # is load_status and acknowledge_seen: the request high, ring_en low, the
+    # acknowledge seen, and the window past its 1st edge or at its last
+    # (left at 0). The load at the end of a window without the acknowledge
+    # leaves the zero of old_d.
     shift = register(r"ring/shift\[237\]\$\S*")
     near_shift = places[shift]
     request_q = q(r"ring/request\$\S*")
     seen_q = q(r"ring/acknowledge_sync/q\$\S*")
+    first_q = q(r"ring/first_edge\$\S*")
+    left_q = [q(rf"ring/left\[{bit}\]\$\S*") for bit in range(2)]
     request = simulator.value(request_q)
     seen = simulator.value(seen_q)
+    first = simulator.value(first_q)
+    left = [simulator.value(net) for net in left_q]
     ring_en = simulator.value("ring_en")
-    load = request & seen & ~ring_en
+    window = ~first | ~(left[0] | left[1])
+    load_status = request & ~ring_en & ((seen & ~first) | ~(left[0] | left[1]))
+    load = request & seen & ~ring_en & window
     found = pick(netlist, places, table.get(load.tobytes(), []), near_shift)
     old_d = netlist.cells[shift][1]["D"]
     new_d = patch.net("eco2_shift_d")
     patch.reconnect(shift, "D", new_d)
+    status_load = None
     if found:
         load_term = ("~" if found[1] else "") + "load"
         ports = "load, hold, old_d, new_d"
         declarations = "  input load, hold, old_d;\n  output new_d;\n"
         bindings = {"load": found[0], "hold": hold_q, "old_d": old_d, "new_d": new_d}
     else:
+        status_load = pick(netlist, places, table.get(load_status.tobytes(), []), near_shift)
+    if not found and status_load:
+        load_term = ("~" if status_load[1] else "") + "load_status & seen"
+        ports = "load_status, seen, hold, old_d, new_d"
+        declarations = "  input load_status, seen, hold, old_d;\n  output new_d;\n"
+        bindings = {"load_status": status_load[0], "seen": seen_q, "hold": hold_q, "old_d": old_d, "new_d": new_d}
+    elif not found:
         enable = pick(netlist, places, table.get(ring_en.tobytes(), []), near_shift)
         if not enable:
             raise DeriveError("no net of the database carries ring_en")
-        load_term = "request & seen & " + ("" if enable[1] else "~") + "enable"
-        ports = "request, seen, enable, hold, old_d, new_d"
-        declarations = "  input request, seen, enable, hold, old_d;\n  output new_d;\n"
-        bindings = {"request": request_q, "seen": seen_q, "enable": enable[0], "hold": hold_q,
-                    "old_d": old_d, "new_d": new_d}
+        load_term = ("request & seen & " + ("" if enable[1] else "~") + "enable"
+                     + " & (~first | ~(left_0 | left_1))")
+        ports = "request, seen, enable, first, left_0, left_1, hold, old_d, new_d"
+        declarations = "  input request, seen, enable, first, left_0, left_1, hold, old_d;\n  output new_d;\n"
+        bindings = {"request": request_q, "seen": seen_q, "enable": enable[0], "first": first_q,
+                    "left_0": left_q[0], "left_1": left_q[1], "hold": hold_q, "old_d": old_d, "new_d": new_d}
     source = (f"module eco2_status ({ports});\n{declarations}"
               f"  assign new_d = old_d | ({load_term} & hold);\nendmodule\n")
     mapped = map_module(source, "eco2_status", args.liberty, args.dont_use, Path(args.work) / "modules")
     before = len(patch.cells)
     patch.instantiate(mapped, bindings, near_shift, "status")
     report["status"] = {"load_status": found[0] if found else None, "complement": found[1] if found else None,
+                        "status_load": status_load[0] if status_load else None,
+                        "status_load_complement": status_load[1] if status_load else None,
                         "cells": len(patch.cells) - before}
     return report
 

@@ -351,6 +351,8 @@ def main():
     _, armed = register(netlist, r"ring/armed\$\S*")
     _, request = register(netlist, r"ring/request\$\S*")
     _, acknowledge_seen = register(netlist, r"ring/acknowledge_sync/q\$\S*")
+    _, first_edge = register(netlist, r"ring/first_edge\$\S*")
+    left = [register(netlist, rf"ring/left\[{bit}\]\$\S*")[1] for bit in range(2)]
     shift, _ = register(netlist, r"ring/shift\[237\]\$\S*")
     old_d = netlist.cells[shift][1].get("D")
     if old_d is None:
@@ -364,13 +366,19 @@ def main():
                              value(request_seen) & value(armed) & ~value(acknowledge_q), places[snapshot_flop])
     if snapshot == {False: None, True: None}:
         raise DeriveError("no net of the base computes the snapshot enable")
-    # the status bit loads at a load with the acknowledge seen; the load at
-    # the end of a window without it leaves the zero of old_d
+    # the status bit loads at a load with the acknowledge seen, load_status
+    # and acknowledge_seen: the request high, ring_en low, the acknowledge
+    # seen, and the window past its 1st edge or at its last (left at 0); the
+    # load at the end of a window without it leaves the zero of old_d
+    left_zero = ~(value(left[0]) | value(left[1]))
     load = find_function(netlist, simulator, places,
-                         value(request) & value(acknowledge_seen) & ~value("ring_en"), places[shift])
-    enable = find_function(netlist, simulator, places, value("ring_en"), places[shift])
-    if load == {False: None, True: None} and enable == {False: None, True: None}:
-        raise DeriveError("no net of the base computes the status load or carries ring_en")
+                         value(request) & value(acknowledge_seen) & ~value("ring_en")
+                         & (~value(first_edge) | left_zero), places[shift])
+    status_load = find_function(netlist, simulator, places,
+                                value(request) & ~value("ring_en")
+                                & ((value(acknowledge_seen) & ~value(first_edge)) | left_zero), places[shift])
+    if load == {False: None, True: None} and status_load == {False: None, True: None}:
+        raise DeriveError("no net of the base computes the status load, with or without the acknowledge")
 
     # event chains: the bank's buffer, repeaters, the ring's nor4
     starts = {}
@@ -508,13 +516,12 @@ def main():
         load_true = load[False]
     elif load[True] is not None:
         load_true = place_gate(spares, patch, "ring", "inv", [load[True]], patch.net("flight_load"), "status load")
-    elif enable[False] is not None:
-        load_n = place_gate(spares, patch, "ring", "nand2", [request, acknowledge_seen],
-                            patch.net("flight_load_seen_n"), "status load")
-        load_true = place_gate(spares, patch, "ring", "nor2", [load_n, enable[False]],
-                               patch.net("flight_load"), "status load")
     else:
-        load_n = place_gate(spares, patch, "ring", "nand3", [request, acknowledge_seen, enable[True]],
+        status_true = status_load[False]
+        if status_true is None:
+            status_true = place_gate(spares, patch, "ring", "inv", [status_load[True]],
+                                     patch.net("flight_status_load"), "status load")
+        load_n = place_gate(spares, patch, "ring", "nand2", [status_true, acknowledge_seen],
                             patch.net("flight_load_n"), "status load")
         load_true = place_gate(spares, patch, "ring", "inv", [load_n], patch.net("flight_load"), "status load")
     loaded_n = place_gate(spares, patch, "ring", "a21oi", [load_true, hold_q, old_d],
@@ -524,14 +531,17 @@ def main():
 
     # mapped logic against its function, for every input
     names = [f"event_{lane}" for lane in range(LANES)] + ["flag", "snapshot", "request", "seen", "ring_en",
-                                                          "hold", "old_d"]
+                                                          "first", "left_0", "left_1", "hold", "old_d"]
     grid = dict(zip(names, np.array(list(itertools.product((False, True), repeat=len(names)))).T))
-    grid["load"] = grid["request"] & grid["seen"] & ~grid["ring_en"]
+    grid_left_zero = ~(grid["left_0"] | grid["left_1"])
+    grid["status_load"] = grid["request"] & ~grid["ring_en"] & ((grid["seen"] & ~grid["first"]) | grid_left_zero)
+    grid["load"] = grid["status_load"] & grid["seen"]
     nets = {event_far[lane]: grid[f"event_{lane}"] for lane in range(LANES)}
     nets.update({flag_q: grid["flag"], hold_q: grid["hold"], old_d: grid["old_d"], request: grid["request"],
-                 acknowledge_seen: grid["seen"],
+                 acknowledge_seen: grid["seen"], first_edge: grid["first"], left[0]: grid["left_0"],
+                 left[1]: grid["left_1"],
                  ties["0"]: np.zeros_like(grid["flag"]), ties["1"]: np.ones_like(grid["flag"])})
-    for found, wanted in ((snapshot, grid["snapshot"]), (load, grid["load"]), (enable, grid["ring_en"])):
+    for found, wanted in ((snapshot, grid["snapshot"]), (load, grid["load"]), (status_load, grid["status_load"])):
         for complement, net in found.items():
             if net is not None:
                 nets[net] = ~wanted if complement else wanted
@@ -576,6 +586,7 @@ def main():
         "spares_passed_over": sorted(spares.passed),
         "snapshot_enable": {"net": snapshot[False] or snapshot[True], "complement": snapshot[False] is None},
         "load_status": {"net": load[False] or load[True], "complement": load[False] is None},
+        "status_load": {"net": status_load[False] or status_load[True], "complement": status_load[False] is None},
         "reused_nets": dict(sorted(patch.reused.items())),
         "event_chains": report_chains,
         "limit": args.limit,
