@@ -15,13 +15,15 @@ layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
 except = [
   "flight_*", "lane[0].bank.sat_event", "lane[1].bank.sat_event", "lane[2].bank.sat_event",
   "lane[3].bank.sat_event", "lane[4].bank.sat_event", "lane[5].bank.sat_event",
-  "lane[6].bank.sat_event", "lane[7].bank.sat_event", "net3733", "net3868", "ring._0242_",
-  "ring._0695_", "scan_q_121485", "scan_q_121487", "spare_bank0_low", "spare_bank1_low",
-  "spare_bank2_low", "spare_bank3_low", "spare_bank4_low", "spare_bank5_low", "spare_bank6_low",
-  "spare_bank7_low", "spare_repeater_centre_0_low", "spare_repeater_centre_1_low",
-  "spare_repeater_centre_2_low", "spare_repeater_centre_3_low", "spare_repeater_centre_4_low",
-  "spare_repeater_centre_5_low", "spare_repeater_centre_6_low", "spare_repeater_centre_8_low",
-  "spare_repeater_south_10_low", "spare_repeater_south_11_low", "spare_repeater_south_13_low",
+  "lane[6].bank.sat_event", "lane[7].bank.sat_event", "net3803", "net3905", "ring._0242_",
+  "ring._0769_", "ring.acknowledge_seen", "scan_q_121647", "scan_q_121649", "spare_bank0_low",
+  "spare_bank1_low", "spare_bank2_low", "spare_bank3_low", "spare_bank4_low", "spare_bank5_low",
+  "spare_bank6_low", "spare_bank7_low", "spare_repeater_centre_0_low",
+  "spare_repeater_centre_1_low", "spare_repeater_centre_2_low", "spare_repeater_centre_3_low",
+  "spare_repeater_centre_4_low", "spare_repeater_centre_8_low", "spare_repeater_north_0_low",
+  "spare_repeater_north_1_low", "spare_repeater_north_2_low", "spare_repeater_north_3_low",
+  "spare_repeater_north_4_low", "spare_repeater_north_5_low", "spare_repeater_south_10_low",
+  "spare_repeater_south_11_low", "spare_repeater_south_13_low", "spare_repeater_south_1_low",
   "spare_repeater_south_2_low", "spare_repeater_south_3_low", "spare_repeater_south_4_low",
   "spare_repeater_south_5_low", "spare_repeater_south_6_low", "spare_repeater_south_7_low",
   "spare_repeater_south_8_low", "spare_repeater_south_9_low", "spare_ring_high", "spare_ring_low"
