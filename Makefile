@@ -76,9 +76,13 @@ final: route
 	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds,6_final.gds)
 
 # closure round on the routed database: slew, capacitance, clock sinks left on
-# tree nets and antennas, then the final report and GDS of that database
+# tree nets and antennas (variant closure_round), then the fix of any net that
+# the round's last routes left over a slew or capacitance limit, and the final
+# report and GDS of that database (variant closure)
+ROUND_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/closure_round
 CLOSURE_RESULTS := $(WORK_HOME)/results/sky130hd/$(DESIGN)/closure
 CLOSURE_INPUTS = $(STAMPS)/final flow/eco_closure.tcl flow/route_tail.tcl flow/padding.tcl
+FIX_INPUTS = $(STAMPS)/closure_round flow/closure_fix.tcl flow/route_tail.tcl flow/padding.tcl
 # repair margin in percent of the slew and capacitance limits
 CLOSURE_MARGIN ?= 25
 # SRAM input pins farther than this from their driver, in um, get a buffer
@@ -86,16 +90,27 @@ CLOSURE_PIN_REACH ?= 150
 
 closure: final
 	@hash=$$( (echo "$(NUM_SLOPES) $(RTL) $(CLOSURE_MARGIN) $(CLOSURE_PIN_REACH)"; cat $(CLOSURE_INPUTS)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ROUND_RESULTS)/6_1_fill.odb ] && [ "$$hash" = "$$(cat $(STAMPS)/closure_round 2>/dev/null)" ]; then \
+	  echo "closure round: inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/closure_round $(STAMPS)/closure; \
+	  start=$$(date +%s); \
+	  $(ORFS) FLOW_VARIANT=closure_round BASE_RESULTS=$(RESULTS) CLOSURE_MARGIN=$(CLOSURE_MARGIN) \
+	    CLOSURE_PIN_REACH=$(CLOSURE_PIN_REACH) run RUN_SCRIPT=$(abspath flow/eco_closure.tcl) \
+	    RUN_LOG_NAME_STEM=closure; \
+	  echo "closure round: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
+	  echo $$hash > $(STAMPS)/closure_round; \
+	fi
+	@hash=$$( (echo "$(NUM_SLOPES) $(RTL) $(CLOSURE_MARGIN)"; cat $(FIX_INPUTS)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(CLOSURE_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/closure 2>/dev/null)" ]; then \
 	  echo "closure: inputs unchanged"; \
 	else \
 	  rm -f $(STAMPS)/closure; \
 	  start=$$(date +%s); \
-	  $(ORFS) FLOW_VARIANT=closure BASE_RESULTS=$(RESULTS) CLOSURE_MARGIN=$(CLOSURE_MARGIN) \
-	    CLOSURE_PIN_REACH=$(CLOSURE_PIN_REACH) run RUN_SCRIPT=$(abspath flow/eco_closure.tcl) \
-	    RUN_LOG_NAME_STEM=closure; \
+	  $(ORFS) FLOW_VARIANT=closure ROUND_RESULTS=$(ROUND_RESULTS) CLOSURE_MARGIN=$(CLOSURE_MARGIN) \
+	    run RUN_SCRIPT=$(abspath flow/closure_fix.tcl) RUN_LOG_NAME_STEM=closure_fix; \
 	  $(ORFS) FLOW_VARIANT=closure do-6_report do-gds; \
-	  echo "closure: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
+	  echo "closure fix: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
 	  echo $$hash > $(STAMPS)/closure; \
 	fi
 
