@@ -107,7 +107,9 @@ closure: final
 	else \
 	  rm -f $(STAMPS)/closure; \
 	  start=$$(date +%s); \
-	  $(ORFS) FLOW_VARIANT=closure ROUND_RESULTS=$(ROUND_RESULTS) CLOSURE_MARGIN=$(CLOSURE_MARGIN) \
+	  $(ORFS) FLOW_VARIANT=closure ROUND_RESULTS=$(ROUND_RESULTS) FIX_STEP=extract \
+	    run RUN_SCRIPT=$(abspath flow/closure_fix.tcl) RUN_LOG_NAME_STEM=closure_fix_extract; \
+	  $(ORFS) FLOW_VARIANT=closure ROUND_RESULTS=$(ROUND_RESULTS) FIX_STEP=repair CLOSURE_MARGIN=$(CLOSURE_MARGIN) \
 	    run RUN_SCRIPT=$(abspath flow/closure_fix.tcl) RUN_LOG_NAME_STEM=closure_fix; \
 	  $(ORFS) FLOW_VARIANT=closure do-6_report do-gds; \
 	  echo "closure fix: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \

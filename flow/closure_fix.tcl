@@ -1,6 +1,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ROUND_RESULTS)/6_1_fill.odb
+
+# The extraction rewrites the wires that it reads (the router's minimum-area
+# patches go), and kept wires then reach the router as non-orthogonal
+# segments (DRT-1010). The parasitics are therefore extracted in a session of
+# their own (FIX_STEP=extract), and the repair reads them from the SPEF.
+if { $::env(FIX_STEP) eq "extract" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/fix_start.spef
+  exit
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,8 +31,6 @@ set block [ord::get_db_block]
 # buffered, only new and resized cells are placed, and only their nets are
 # routed again, with the antenna rounds and fill after them.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/fix_start.spef
 read_spef $::env(RESULTS_DIR)/fix_start.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -46,7 +56,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-utl::report "closure fix: [llength $changed] cells new or resized: [lmap inst $changed { $inst getName }]"
+puts "closure fix: [llength $changed] cells new or resized: [join [lmap inst $changed { $inst getName }] { }]"
 source $::env(HOOKS)/padding.tcl
 detailed_placement
 foreach inst $locked {
@@ -67,7 +77,7 @@ foreach inst $changed {
     incr rerouted
   }
 }
-utl::report "closure fix: wires of $rerouted nets removed"
+puts "closure fix: wires of $rerouted more nets removed (the incremental global route drops those it routes)"
 
 source $::env(HOOKS)/route_tail.tcl
 route_and_fill $::env(REPORTS_DIR)/fix_drc.rpt $::env(REPORTS_DIR)/fix_antennas.log
