@@ -87,6 +87,9 @@ FIX_INPUTS = $(STAMPS)/closure_round flow/closure_fix.tcl flow/route_tail.tcl fl
 CLOSURE_MARGIN ?= 25
 # SRAM input pins farther than this from their driver, in um, get a buffer
 CLOSURE_PIN_REACH ?= 150
+# the fix sizes up the driver of every net with a pin slower than this, in ns,
+# on the extracted parasitics: 90% of the slow corner's 1.5 ns limit
+FIX_SLEW ?= 1.35
 
 closure: final
 	@hash=$$( (echo "$(NUM_SLOPES) $(RTL) $(CLOSURE_MARGIN) $(CLOSURE_PIN_REACH)"; cat $(CLOSURE_INPUTS)) | sha256sum | cut -d' ' -f1); \
@@ -101,15 +104,15 @@ closure: final
 	  echo "closure round: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
 	  echo $$hash > $(STAMPS)/closure_round; \
 	fi
-	@hash=$$( (echo "$(NUM_SLOPES) $(RTL) $(CLOSURE_MARGIN)"; cat $(FIX_INPUTS)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (echo "$(NUM_SLOPES) $(RTL) $(FIX_SLEW)"; cat $(FIX_INPUTS)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(CLOSURE_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/closure 2>/dev/null)" ]; then \
 	  echo "closure: inputs unchanged"; \
 	else \
 	  rm -f $(STAMPS)/closure; \
 	  start=$$(date +%s); \
-	  $(ORFS) FLOW_VARIANT=closure ROUND_RESULTS=$(ROUND_RESULTS) FIX_STEP=extract \
+	  $(ORFS) FLOW_VARIANT=closure ROUND_RESULTS=$(ROUND_RESULTS) FIX_STEP=extract FIX_SLEW=$(FIX_SLEW) \
 	    run RUN_SCRIPT=$(abspath flow/closure_fix.tcl) RUN_LOG_NAME_STEM=closure_fix_extract; \
-	  $(ORFS) FLOW_VARIANT=closure ROUND_RESULTS=$(ROUND_RESULTS) FIX_STEP=repair CLOSURE_MARGIN=$(CLOSURE_MARGIN) \
+	  $(ORFS) FLOW_VARIANT=closure ROUND_RESULTS=$(ROUND_RESULTS) FIX_STEP=repair FIX_SLEW=$(FIX_SLEW) \
 	    run RUN_SCRIPT=$(abspath flow/closure_fix.tcl) RUN_LOG_NAME_STEM=closure_fix; \
 	  $(ORFS) FLOW_VARIANT=closure do-6_report do-gds; \
 	  echo "closure fix: $$(( $$(date +%s) - start )) s" | tee -a $(WORK_HOME)/stage_times.txt; \
