@@ -245,8 +245,10 @@ Every path is then timed again. The closure round's method of routing every
 net again was tried first. It took 31 minutes of detailed routing and broke
 the antenna rule on 25 nets, nearly all of them base nets that had passed,
 which took 51 diodes. The
-DRT-1010 that stopped closure-3 and closure-4 with kept wires came from base
-cells that the closure round moved, and the ECO round moves none.
+DRT-1010 that stopped closure-3 and closure-4 with kept wires was put down to
+base cells that the closure round moved; in rel-5 the closure fix met it on
+kept wires of unchanged nets after an extraction in the same session. The
+ECO round moves no base cell and extracts nothing before its route.
 
 The database after step 2 is kept for the proof of ECO 1 alone. A database of
 ECO 2 alone is not kept.

@@ -398,20 +398,21 @@ Scan
 
 Scan is full. Every flip-flop is on one of nine chains, and no chain crosses a
 clock domain. The lengths below were read by the scan shift simulation of the
-closed database, which shifts every chain end to end.
+closed database of release 1.4 (rel-5), which shifts every chain end to
+end.
 
 =========  ============  ==============  ===============  =============
 chain      clock         in              out              flip-flops
 =========  ============  ==============  ===============  =============
-0          ``clk``       ``scan_in[0]``  ``scan_out[0]``  1,265
-1 to 7     ``clk``       ``scan_in[k]``  ``scan_out[k]``  1,266 each
-8          ``ring_clk``  ``scan_in[8]``  ``scan_out[8]``  488
+0 to 6     ``clk``       ``scan_in[k]``  ``scan_out[k]``  1,271 each
+7          ``clk``       ``scan_in[7]``  ``scan_out[7]``  1,272
+8          ``ring_clk``  ``scan_in[8]``  ``scan_out[8]``  492
 =========  ============  ==============  ===============  =============
 
 For shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 50 ns
 (20 MHz). ``scan_en`` shifts every chain and opens every clock gate.
 ``scan_mode`` bypasses both reset synchronizers with the port resets and
-deselects the SRAMs. Shift takes 1,266 cycles for the longest chain. Only the
+deselects the SRAMs. Shift takes 1,272 cycles for the longest chain. Only the
 ``func`` and ``shift`` modes are timed. A capture cycle with ``scan_mode`` at
 1 and ``scan_en`` at 0 has no constraints of its own and has not been timed.
 
@@ -579,23 +580,23 @@ all-layer change in the ECO revision.
        leaf and in a scan chain; the event registers
        ``lane[k].bank/sat_event`` are in the base
    * - cells
-     - none added, moved or resized; 51 spares take part, 33 of them
-       repeaters (rel-4)
+     - none added, moved or resized; 58 spares take part, 37 of them
+       repeaters (rel-5)
    * - proof
      - against the synthesis of the base RTL with ECO 2's patch alone
        (``signoff/ixia_sfp_flight.toml``, ``make flight-synth``)
    * - mask set
      - mcon, met1, met2, met3, met4, via, via2 and via3: eight masks.
        ``make flight-compare`` compares the two GDS files layer by layer in
-       rel-4 and finds only these changed; li1 and every layer below it are
-       the base's (runs/release_1_3.rst)
+       rel-5 and finds only these changed; li1 and every layer below it are
+       the base's (runs/release_1_4.rst)
    * - views
      - ``make handoff-flight`` writes them to
        ``build/ixia_sfp/handoff_flight/``; the abstract's pins, straps and
        outline are the base's and ``make check-abutment-flight`` passes on it
 
-The stepping keeps the wiring of every net it does not change: in rel-4 the
-1,226 clock nets and 82,677 signal nets outside its 90 changed nets are the
+The stepping keeps the wiring of every net it does not change: in rel-5 the
+1,232 clock nets and 82,727 signal nets outside its 103 changed nets are the
 same as the base's, item by item in DEF. Its new vias to li1 are set inside
 their pins' li1, and a removed via of the base whose li1 overhung its pin
 leaves that li1 square behind, so the li1 mask does not change (*Spare

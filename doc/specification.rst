@@ -301,7 +301,8 @@ mode ``scan_en`` and ``scan_mode`` are 1 and the SRAMs are deselected.
 Scan is full, so every flip-flop is a scan flip-flop. Chains 0 to 7 hold the
 ``clk`` flip-flops and chain 8 the ``ring_clk`` flip-flops. No chain crosses a
 domain and none ends on the first stage of a synchronizer. At 8 slopes the
-``clk`` chains hold 1,265 or 1,266 flip-flops and the ``ring_clk`` chain 488.
+``clk`` chains hold 1,271 or 1,272 flip-flops and the ``ring_clk`` chain 492
+(release 1.4's base, spares included).
 
 Clock gates are ``ixia_clock_gate`` cells on ``sky130_fd_sc_hd__sdlclkp_4``
 with ``scan_en`` as the test enable, which opens all gates during shift. The
@@ -732,14 +733,19 @@ registers in its region (four in the ring's), and a net across the channel
 finds a repeater pair within about 150 um of its path. ECO 2 as the flight
 stepping takes from the ring's group the flag (``spare_ring_flop_0``), its
 snapshot bit (``spare_ring_enable_flop``), the OR of the eight events (two
-``nor4`` and a ``nand4``), the clear (``mux2``) and the ring load's gate
-(``a21oi`` and ``inv``), from each bank's group a buffer for its event net,
-and repeaters from the pairs, so the groups keep room for a second change of
-the same size. The two last stretches with the longest legs into the ring's
+``nor4`` and a ``nand4``), the clear (``mux2``) and the ring load's gates
+(an ``a21oi``, and ``inv`` and ``nand2`` cells where no net of the base
+computes the load with the acknowledge seen), from each bank's group a
+buffer for its event net,
+and repeaters from the pairs, so the bank groups keep room for a second
+change of the same size. On release 1.4's base the ring's group keeps only its
+three other ``nand4``, two ``nor2``, the ``o21ai``, the ``xor2``, two
+``buf_4`` and two ``sdfrtp_1`` free, so a second change there of the same
+size would need cells of other groups. The two last stretches with the longest legs into the ring's
 group also join its spare diodes. On spares-1's closed base the stepping used
 52 spares, 34 of them repeaters, and its longest stretch was 598 um. On
-release 1.3's base (rel-4) it uses 51 spares, 33 of them repeaters, and its
-longest stretch is 598 um.
+release 1.4's base (rel-5) it uses 58 spares, 37 of them repeaters, and its
+longest stretch is 600 um (599.8 um).
 
 The stepping changes mcon, met1 to met4 and via to via3, and keeps every
 other layer of the base. A via from li1 to met1 draws a 0.17 um square of li1,

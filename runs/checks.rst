@@ -42,6 +42,12 @@ the copy. The damaged copies were made in build folders and are not kept.
      - a via pad 15 nm from a wire of its own net with nothing between them:
        ``met1 0.015 um from a``; the same gap half filled, and a gap at a
        corner, also fail; a full fill passes
+   * - the flight patch's mapped logic against its functions
+     - ``flow/flight_derive.py``, in ``make flight``
+     - passes on release 1.4's base (rel-5)
+     - on the placed database of a CI check at a4db52b, the status load
+       built from ``request`` and ``acknowledge_seen``, as before the ring's
+       mend: ``the mapped status load differs from its function``, exit 1
 
 The four-state check runs the RTL from an all-unknown start in Icarus after
 both resets, through one frame, an empty frame and a ring capture. The scan
