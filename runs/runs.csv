@@ -34,3 +34,7 @@ rel-4 flight-2,2026-12-27,5427443,release 1.3: make flight (two rounds; round 1 
 rel-4 ECO,2026-12-27,fb5f745,release 1.3: make eco (ECO 1 191 cells and ECO 2 15 cells; both rounds route clean) and make signoff-eco with --record: ECO 1 proof passes; SIGNOFF OPEN (29 passed; mutants open); eco_cells 239; make release-eco: release bars FAIL on mutants alone,+0.421,0,+0.093,,0,708904,release_1_3.rst
 rel-4 flight-3,2026-12-27,2cfbf2d,release 1.3: make flight again after a comment change of its script: the same routed DEF and database byte for byte; compare_gds finds no layer changed,+0.413,0,+0.099,,0,706698,release_1_3.rst
 rel-4 signoff,2026-12-28,5014ed0,release 1.3: make signoff as one command in rel-4's clone with every stage kept: SIGNOFF OPEN for the base (28 passed) and the ECO revision and the flight stepping (29 passed); mutants open in each; 8559 s,+0.413,0,+0.093,,0,706698,release_1_3.rst
+rel-5 base,2026-12-28,6e992ba,release 1.4: make closure from a clean clone at 6e992ba (8854 s); make signoff-base at 62575ea failed electrical (slew of record/_233_ 1.522 ns against 1.486) and was stopped,,,,,0,,release_1_4.rst
+rel-5 fix,2026-12-28,585b7fe,release 1.4: make closure's new fix step sized record/_233_ up (855 s; the forms at 17832ff 9eea38a and 38a82ff did not serve and were stopped) and make signoff-base with --record: SIGNOFF OPEN (28 passed; mutants open),+0.367,0,+0.120,,0,706272,release_1_4.rst
+rel-5 flight,2026-12-28,585b7fe,release 1.4: make flight on the fixed base (one round; 0 violations; 0 antenna nets) and make signoff-flight with --record and the exceptions of 4ac5098: SIGNOFF OPEN (29 passed; mutants open),+0.367,0,+0.120,,0,706272,release_1_4.rst
+rel-5 ECO,2026-12-28,585b7fe,release 1.4: make eco on the fixed base stopped in ECO 1's round with one met1 short to VDD left after three retries; ECO 2 not run; no sign-off,,,,,1,,release_1_4.rst

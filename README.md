@@ -9,40 +9,42 @@ tracker moves the telemetry window toward it. Photons inside the window leave
 on a 32-bit stream, and one 64-bit surface record leaves per frame.
 
 The block is built flat in sky130hd for an 80 MHz core clock, with nine
-`sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,091 synthesized cells, 379
-spare cells and full scan. Release 1.3 is the run rel-4
-(runs/release_1_3.rst). It mends the ring's status capture around a core
-reset: each capture now ends within its window of the interface, with a
-status of zeros when the core has not answered, and the core answers only a
-request that it has seen low since its reset. The RTL change moves every
-stage, so rel-4 rebuilt the base from a clean clone of commit 6d80e79 (`make
-closure`) and ran the revisions' steps at later commits whose base inputs
-are the same: `make signoff-base` and `make release-base` at 0609f0f, `make
-eco`, `make signoff-eco` and `make release-eco` at fb5f745, `make flight` at
-5427443 (and at 2cfbf2d, with the same database), and `make signoff-flight`
-and `make release-flight` at d94485b. `make signoff` at 5014ed0 then ran the
-three sign-offs again in one command, with the same results.
+`sky130_sram_1kbyte_1rw1r_32x256_8` macros, 80,221 synthesized cells, 379
+spare cells and full scan. Release 1.4 is the run rel-5
+(runs/release_1_4.rst). It mends the start of a ring status capture after a
+capture that waited: a capture now starts at the first `ring_clk` edge after
+the one before it ends, and takes the acknowledge from its window's 2nd edge
+on, so a `ring_cap` 8 or more edges after a waited one is loaded within its 4
+cycles, and no answer clears the saturation flag of ECO 2 without its
+snapshot being loaded. The RTL change moves every stage, so rel-5 rebuilt the
+base from a clean clone of commit 6e992ba (`make closure`). Its sign-off
+then failed on the slew of one net that the closure round's last antenna
+routes had lengthened, and a fix step after the round (585b7fe) sized up its
+driver. The revisions' steps ran at commits whose base inputs are those of
+585b7fe: `make signoff-base` at 585b7fe, and `make flight` and `make
+signoff-flight` at 585b7fe with the flight's exceptions of 4ac5098. rel-5's
+`make eco` on the fixed base did not finish within the session (ECO 1's
+router kept one short to `VDD` through its three retries), so the ECO
+revision is not rebuilt on release 1.4's RTL.
 
 No revision is **signed off**. The base's sign-off ends `SIGNOFF OPEN` with
-mutants alone open (25 of 30 against a bar of 26), and the release bars fail
-it on that check alone. Three attempts at better tests (runs/mutants.rst)
-caught none of the five survivors, each of which no input sequence at the
-ports can show; for mutant 1 `make window-gating` proves it for the lane.
-Setup and hold in both modes at every corner, slew and capacitance,
-equivalence, the RTL comparison, gate-level simulation, crossings, routing,
-antenna, DRC, LVS, power, IR drop and the outline's die area pass.
-The ECO revision (both ECOs as an all-layer change) is rebuilt on the new
-base: ECO 1's proof passes, and its sign-off ends `SIGNOFF OPEN` on mutants
-alone as well, with 239 cells added of the 300 allowed and the frozen items
-unchanged. The flight stepping (ECO 2 in metal only on the spares) is
-rebuilt on the new base in two rounds of `make flight`, with no cell added
-or moved and only mcon, met1 to met4 and via to via3 changed, and its
-sign-off also ends `SIGNOFF OPEN` on mutants alone. The release bars fail
-each of the three revisions on mutants alone.
+mutants alone open (25 of 30 against a bar of 26). Three attempts at better
+tests (runs/mutants.rst) caught none of the five survivors, each of which no
+input sequence at the ports can show; for mutant 1 `make window-gating`
+proves it for the lane. Setup and hold in both modes at every corner, slew
+and capacitance, equivalence, the RTL comparison, gate-level simulation,
+crossings, routing, antenna, DRC, LVS, power, IR drop and the outline's die
+area pass. The flight stepping (ECO 2 in metal only on the spares) is
+rebuilt on the new base in one round of `make flight`, with no cell added or
+moved and only mcon, met1 to met4 and via to via3 changed, and its sign-off
+also ends `SIGNOFF OPEN` on mutants alone. The ECO revision (both ECOs as an
+all-layer change) stands as release 1.3 built it, on the RTL before this
+mend, and is open. The release bars were not run for release 1.4; in
+release 1.3 they failed each revision on mutants alone.
 
 ![routed design](runs/6_final.png)
 
-The picture shows the closed base of rel-4: the FIFO
+The picture shows the closed base of rel-5: the FIFO
 and banks 0 to 3 in the north row, banks 4 to 7 in the south row, the cells
 of the photon path in the central channel (clock buffers in yellow, spare
 groups and repeater pairs in magenta), inputs and the ring on the west edge
@@ -50,58 +52,57 @@ and outputs on the east edge.
 
 ## Targets
 
-Figures are from release 1.3, the base's sign-off in rel-4 (commit 0609f0f
-with the base of 6d80e79, runs/release_1_3.rst and runs/signoff.csv); a row
-marked rel-2 is release 1.1's figure, which later runs did not measure
-again.
+Figures are from release 1.4, the base's sign-off in rel-5 (commit 585b7fe,
+runs/release_1_4.rst and runs/signoff.csv); a row marked rel-2 or rel-4 is
+release 1.1's or 1.3's figure, which later runs did not measure again.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.414 ns | met |
-| setup, shift, ss | 50 ns (20 MHz) | +8.984 ns | met |
-| hold, every mode and corner | 0 | +0.099 ns | met |
-| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival (4.23 ns at ss), port skew 0.24 ns | met |
-| clock pins | 150 ps slew at tt | 106 ps worst | met |
+| setup, func, ss 1.60 V 100 C, 5% OCV | 12.5 ns (80 MHz) | +0.367 ns | met |
+| setup, shift, ss | 50 ns (20 MHz) | +6.580 ns | met |
+| hold, every mode and corner | 0 | +0.120 ns | met |
+| port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival (4.20 ns at ss), port skew 0.26 ns | met |
+| clock pins | 150 ps slew at tt | 111 ps worst | met |
 | SRAM clock pins | on their banks' branches | inside or within 0.05 ns of its bank's register latencies at the tree stage (rel-2) | met |
-| compare tree stages | 2 ns of setup slack at ss for ECO 1 | level 1 / level 2 / root: 3.02 / 5.03 / 4.46 ns (`make report-units` on rel-4's closed database) | met |
+| compare tree stages | 2 ns of setup slack at ss for ECO 1 | level 1 / level 2 / root: 3.02 / 5.03 / 4.46 ns (`make report-units` on rel-4's closed database; rel-4) | met |
 | throughput | frame end within 300 cycles | 293 stall cycles per frame (bench) | met |
 | outline | about 3:2, 48% | core 2,719.06 x 1,792.48 um (1.52), 47.9% at the floorplan, 51% final | met |
 | pins | inputs and ring west, outputs east | `check-floorplan` | met |
 | layers | signals on met1 to met4 | no signal wire on met5 | met |
 | static IR drop | 3% per rail, 3 mW per SRAM | 0.032% (fed over every met5 pin, 6.09 mW per SRAM) | met |
-| abutment | six copies in one column, north and south edges abutting | all R0 on the chip's 39.44 um met5 grid, `make check-abutment` passes for the base and the ECO revision | met |
-| power | | 97.7 mW on the sustained workload (estimate) | |
+| abutment | six copies in one column, north and south edges abutting | all R0 on the chip's 39.44 um met5 grid, `make check-abutment` passes for the base and the flight stepping (rel-5) and the ECO revision (rel-4) | met |
+| power | | 97.9 mW on the sustained workload (estimate) | |
 | outline goal | die at most 4,970,000 um2 | 4,969,748 um2 | met |
 | routing, DRC, LVS, antenna | clean | 0 router and 0 DRC violations, LVS and antenna pass | met |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over, both modes, every corner | met |
 | coverage | 90% of lines and branches | 99.7% and 99.2% | met |
 | mutants | 26 of 30 | 25 of 30 after three attempts; no port can show the five survivors | open |
-| cells | planned 80,145 synthesized at the frozen RTL (about 38,000 area-mapped) | 80,091 synthesized with the ring's mend, 40,859 area-mapped at the freeze (runs/sizing.rst); 379 spare cells apart | met |
-| spare cells | about 350, under 0.5% of the area, counted apart | 379 cells, 3,655 um2 of 706,698 um2 (0.52%): the `buf_8` repeater pairs that the antenna rule asks for put the area over (0.44% with `buf_4`) | area missed |
+| cells | planned 80,145 synthesized at the frozen RTL (about 38,000 area-mapped) | 80,221 synthesized with the ring's two mends, 40,859 area-mapped at the freeze (runs/sizing.rst); 379 spare cells apart | met |
+| spare cells | about 350, under 0.5% of the area, counted apart | 379 cells, 3,655 um2 of 706,272 um2 (0.52%): the `buf_8` repeater pairs that the antenna rule asks for put the area over (0.44% with `buf_4`) | area missed |
 | clock structure | tree builder's tree from the west pin, SRAM clock pins on their banks' leaves | as specified | met |
 
 SRAM timing and power rest on its typical Liberty view, derated by 10% for
 timing, and are estimates. Sign-off adds the specification's 3 mW per SRAM to
 the 3.09 mW that the view gives each macro on the workload, so 27 mW of the
-97.7 mW and of the IR drop's load is that allowance (runs/ir_sram.rst).
+97.9 mW and of the IR drop's load is that allowance (runs/ir_sram.rst).
 
 ## Flight stepping
 
 ECO 2 alone as a metal-only stepping of the base (`ixia_sfp_flight`, `make
 flight`, doc/integration.rst *Flight stepping*). Figures are from release
-1.3, the run rel-4 (`make flight` at 5427443, its sign-off at d94485b, on the
-base of 6d80e79, runs/release_1_3.rst).
+1.4, the run rel-5 (`make flight` and its sign-off at 585b7fe with the
+exceptions of 4ac5098, runs/release_1_4.rst).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| proof | against the base RTL with ECO 2's patch alone | sign-off's equiv: 10,628 registers, 100 outputs and 513 macro inputs proved against the synthesis of the flight RTL | met |
-| frozen | base layers, placement, clock tree, ports, pins, pin order, outline kept | sign-off's frozen: 16 of 16, 0 changes outside the 44 exceptions | met |
-| cells | none added or moved | 0 added, 0 moved; 51 spares used, 33 of them repeaters | met |
-| unchanged wiring | every net outside the patch held, clock nets first | 1,226 clock and 82,677 signal nets the same as the base's; 90 nets changed, 47 of them new | met |
+| proof | against the base RTL with ECO 2's patch alone | sign-off's equiv: 10,629 registers, 100 outputs and 513 macro inputs proved against the synthesis of the flight RTL | met |
+| frozen | base layers, placement, clock tree, ports, pins, pin order, outline kept | sign-off's frozen: 16 of 16, 0 changes outside the 50 exceptions | met |
+| cells | none added or moved | 0 added, 0 moved; 58 spares used, 37 of them repeaters | met |
+| unchanged wiring | every net outside the patch held, clock nets first | 1,232 clock and 82,727 signal nets the same as the base's; 103 nets changed, 54 of them new | met |
 | mask set | at most mcon, met1 to met4 and via to via3 | mcon, met1 to met4, via to via3; li1 and every other layer the base's (`make flight-compare`) | met |
-| timing | the base's limits | setup +0.413 ns at ss, hold +0.099 ns (every corner and mode); flag +6.898 ns at ss through a `buf_4` and seven `buf_8` repeaters, hold +0.468 ns; loop +5.353 ns (base +5.363) | met |
+| timing | the base's limits | setup +0.367 ns at ss, hold +0.120 ns (every corner and mode); flag +7.064 ns at ss from bank 3's event, hold +0.470 ns; loop +4.991 ns (base +5.015) | met |
 | antenna, DRC, LVS, parasitics | clean | 0 antenna nets, 0 DRC markers, LVS clean; every net extracted whole | met |
-| scan | every chain shifts, the flag's spare flop in its chain | the scan simulation shifts all nine chains (10,660 flip-flops) | met |
+| scan | every chain shifts, the flag's spare flop in its chain | the scan simulation shifts all nine chains (10,661 flip-flops) | met |
 | abutment | as the base | `make check-abutment-flight` passes | met |
 | sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 passed, mutants 25 of 30 (the base's five survivors); the release bars fail it on mutants alone | open |
 
@@ -122,9 +123,11 @@ with scan twins) and macro area (1,716,413 um2) at 48%:
 Both ECOs of the specification's ECO provisions, the cross-slope tie-break
 (ECO 1) and the sticky saturation flag (ECO 2), are built by `make eco` on
 the base's closed database, with their RTL and bench patches in `eco/`
-(doc/eco.rst, runs/eco.rst). Figures are from release 1.3, the run rel-4
-(commit fb5f745 for `make eco` and its sign-off, on the base of 6d80e79,
-runs/release_1_3.rst).
+(doc/eco.rst, runs/eco.rst). The ECO revision is not yet rebuilt on release
+1.4's base: rel-5's `make eco` did not finish within the session
+(runs/release_1_4.rst), so the figures below are still release 1.3's, the
+run rel-4 (commit fb5f745 for `make eco` and its sign-off, on the base of
+6d80e79, runs/release_1_3.rst), on the RTL before the ring's second mend.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -138,7 +141,7 @@ runs/release_1_3.rst).
 | setup, hold | as the base | +0.421 ns at ss, +0.093 ns at ff | met |
 | abutment | as the base | `make check-abutment-eco` passes on the ECO revision's abstract | met |
 | sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 checks pass; mutants 25 of 30, the base's five survivors (listed in `signoff/pending`) | open |
-| release bars | SIGNOFF PASS | base and ECO revision: fail on mutants alone | open |
+| release bars | SIGNOFF PASS | release 1.3's base and ECO revision: fail on mutants alone; not run for release 1.4 | open |
 
 ## Status
 
@@ -153,12 +156,21 @@ Closed:
 - flow to GDS with its floorplan, pin, grid and scan checks, the SRAM clock
   pins hung on their banks' leaves, and a scripted closure round on the routed
   database (`make closure`) that repairs slew and capacitance, buffers the far
-  SRAM write pins and clears antennas
+  SRAM write pins and clears antennas, followed by a fix step that sizes up
+  the driver of any net that the round's last routes leave with a slew over
+  1.35 ns on the extracted parasitics (`flow/closure_fix.tcl`)
 - the ring's status capture bounded to its window whatever the core's reset
   does, with the bench's captures around core resets (part of the
-  `reset_core` run), which fail on the RTL before the mend
-- the base, the ECO revision and the flight stepping built and judged from
-  one clean clone (rel-4 in runs/release_1_3.rst), with the scan shift
+  `reset_core` run), which fail on the RTL before that mend
+- every status field loaded within the interface's bound in chains of
+  captures: a capture starts at the first edge after the one before it ends,
+  with the bench's chains at edges 0, 1 and 9, 0, 1 and 10, and 0, 2 and 10
+  (part of the `cases` run: a record loaded just before the last `ring_cap`
+  must show; in the ECO 2 and flight benches a saturation just after it must
+  show in that capture or the next), which fail on the RTL before the mend
+- the base and the flight stepping of release 1.4 built and judged from one
+  clean clone (rel-5 in runs/release_1_4.rst); the base, the ECO revision and
+  the flight stepping of release 1.3 likewise (rel-4 in runs/release_1_3.rst), with the scan shift
   simulation through all nine chains of each closed database, the abutment
   check of each abstract, `make window-gating` and the release bars; the base
   and the flight stepping of release 1.2 likewise (rel-3 in
@@ -201,6 +213,15 @@ Closed:
   file, `flow/route_tail.tcl`
 
 Open:
+- the ECO revision on release 1.4's RTL: rel-5's `make eco` on the fixed
+  base placed and routed ECO 1's 186 patch cells, and its router kept one
+  met1 short between `select/_06178_` and `VDD` (at 1716.0, 753.2 um)
+  through the round's three retries of that net; the run was stopped before
+  ECO 2's round for want of session time. The ECO revision's figures above
+  are release 1.3's, on the RTL before the ring's second mend, and its
+  derivation's new status load (`flow/eco_derive.py`) has run only on a
+  placed database of a CI check (16 cells for ECO 2)
+- release bars for release 1.4: not run
 - mutants: 25 of 30 caught against a bar of 26 after three attempts at
   better tests, listed in `signoff/pending` with what limits it, in every
   revision. Sign-off's proof of mutant 1 cuts out the clock gates and so
@@ -209,21 +230,34 @@ Open:
 - `make signoff` from a clean checkout: at 5014ed0 it ran as one command in
   rel-4's clone (8,559 s on 10 threads), where every stage kept its stamp, so
   it ran the three sign-offs and the project's checks but rebuilt nothing;
-  rel-4 built the databases target by target
+  rel-4 and rel-5 built the databases target by target
 - the capture window of a capture that waited behind a sooner one has no
   spare edge: the core's answer is seen at its last edge (the bench reads
-  the load at edge 9 after the first `ring_cap`), so any added latency in
+  the load at edge 7 after the first `ring_cap`), so any added latency in
   the answer would turn such captures into zeros; a normal capture has one
   edge to spare
+- a capture whose request rises one edge after the one before it ended
+  relies on the core seeing the request low within that one `ring_clk`
+  cycle and dropping its acknowledge, which holds at the rated clocks (the
+  core needs about 4 of its 8 cycles) and is not checked for slower core
+  clocks; the acknowledge of the capture before can still be seen at the new
+  window's 1st edge, which the load skips
 - with `ring_en` high at a window's last edge (outside the interface's rule)
   the capture ends with no load, and the status field keeps what was shifted
-  in
+  in; with ECO 2 the core's answer has then cleared the saturation flag for
+  a snapshot that is not read, as a ring reset during a capture does
+- the closure fix step's own closing report, in a session that loads both
+  corners and extracts once, read setup +2.386 and hold +0.003 ns on rel-5's
+  base, far from the flow's final report (+0.482 / +0.116 ns) and sign-off;
+  the figures of the documents are sign-off's, and the step's report was not
+  looked into
 - spare cell area: 0.52% of the cell area against the plan's 0.5%, since the
   repeater pairs are `buf_8` for the antenna rule
 - the router takes a pin's access points from one cell of each master and
   orientation, so the flight stepping's first round can set a via under a
-  held wire (in rel-4 at one `buf_8` output); the next round mends it by
-  clipping that cell's pins, which costs a round of about 7 minutes
+  held wire (in rel-4 at one `buf_8` output; rel-5's first round routed
+  clean); the next round mends it by clipping that cell's pins, which costs
+  a round of about 7 minutes
 
 ## Use
 
@@ -251,12 +285,13 @@ the base to GDS and runs its full sign-off and the project's own checks, and
 `make signoff`, which does that, `make signoff-eco` and `make
 signoff-flight` (below). Build results go to `build/`; a stage runs again
 only when the content of its inputs changes, so the three revisions can be
-made by separate makes side by side once `make closure` has run. In rel-4
-the base took 2 hours 18 minutes from an empty folder to its closed
-database on 8 threads (66 minutes of it in the routing stage and 49 in the
-closure round), its checks and sign-off 39 minutes, `make eco` 63 minutes
-on 12 threads and its sign-off 36 minutes, `make flight` 20 minutes on 8
-threads and its sign-off 51 minutes.
+made by separate makes side by side once `make closure` has run. In rel-5
+the base took 2 hours 28 minutes from an empty folder to the closure round's
+database on 12 threads (65 minutes of it in the routing stage and 51 in the
+closure round) and the fix step 14 minutes, its checks and sign-off 45
+minutes on 4 threads, `make flight` 15 minutes on 4 threads and its
+sign-off 47 minutes; in rel-4 `make eco` took 63 minutes on 12 threads and
+its sign-off 36 minutes.
 
 The ECO revision is built beside the base:
 
@@ -282,6 +317,7 @@ The ECO revision is built beside the base:
 
 | release | commit | run | what changed |
 |---|---|---|---|
+| 1.4 | 585b7fe (flight exceptions of 4ac5098) | rel-5 (runs/release_1_4.rst) | a ring capture starts one edge after the one before it ends; the closure fix step; base and flight stepping rebuilt, the ECO revision not |
 | 1.3 | d94485b (base inputs as 6d80e79) | rel-4 (runs/release_1_3.rst) | the ring's status capture bounded to its window around core resets; all three revisions rebuilt |
 | 1.2 | 35d9078 (base inputs as 1ad5d60) | rel-3 (runs/release_1_2.rst) | 379 spare cells and the kept event registers in the base; the flight stepping `ixia_sfp_flight`; the ECO revision not rebuilt |
 | 1.1 | 1fe4b05 | rel-2 (runs/release_1_1.rst) | met5 straps on the 39.44 um chip grid, abstract R0 only, abutment check |
@@ -294,7 +330,9 @@ handoff`; their commits have those targets for their two revisions. Release
 and `make signoff-flight`, then `make release-base release-flight` and `make
 handoff-base handoff-flight`; `make signoff`, `make release` and `make
 handoff` at that commit also build the ECO revision, whose routing did not
-converge in rel-3. Release 1.3 as rel-4 ran it: `make closure`, then `make signoff-base
+converge in rel-3. Release 1.4 as rel-5 ran it: `make closure` (at 6e992ba
+and, for the fix step, 585b7fe), then `make signoff-base` beside `make
+flight` and `make signoff-flight`; its `make eco` did not finish. Release 1.3 as rel-4 ran it: `make closure`, then `make signoff-base
 release-base` beside `make eco signoff-eco`, then `make release-eco`, `make
 flight`, and `make signoff-flight` beside `make release-flight`; the
 sign-offs' abutment checks write the views of each revision (`make
