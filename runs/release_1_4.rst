@@ -72,7 +72,7 @@ The closure round repairs slew before its full route, and its last antenna
 rounds (60, 4 and then 1 net) routed nets again after it; its own final
 report read the same net at 1.63 ns against 1.49. Commit 17832ff adds a fix
 step after the round (``flow/closure_fix.tcl``; the round now writes the
-variant ``closure_round`` and the fix the variant ``closure``). Its first two
+variant ``closure_round`` and the fix the variant ``closure``). Its first three
 forms did not serve, and the runs were stopped:
 
 - at 17832ff it took the nets over a limit from the timer on an extraction
@@ -136,8 +136,9 @@ Verdicts
      - not run
      -
 
-The first ``make flight`` (62575ea, 996 s) and the first ``make eco`` ran on
-the closure round's database before the fix and were stopped or set aside;
+The first ``make flight`` (62575ea, 996 s, one round, clean), its sign-off
+and the first ``make eco`` ran on the closure round's database before the
+fix and were stopped or set aside;
 the runs below are those on the fixed base. Stage times of the closure:
 synthesis 111 s, floorplan 122, placement 926, clock tree 279, routing
 3,928, GDS 410, closure round 3,075, fix 853. The sign-offs ran with ``-j
