@@ -183,7 +183,8 @@ Closed:
   doc/design_review.rst)
 - hand-off views: `make handoff` writes GDS, LEF (R0 only), Liberty at ss,
   tt and ff (a session each), netlist, SPEF and the resolved SDC of both
-  modes (all three revisions in rel-4)
+  modes (all three revisions in rel-4; the base and the flight stepping
+  again in rel-5, through their abutment checks)
 - RTL freeze with the outline
 - the ECO design (doc/eco.rst), reviewed once with 16 findings taken into it
   (doc/design_review.rst, findings 19 to 34)
@@ -191,14 +192,15 @@ Closed:
   and the generated ECO cases (tests/cases/eco/), the patched bench passing on
   both patched RTLs (`make eco-bench`)
 - the ECO round (`make eco`) with each ECO proved against its patched RTL and
-  the ECO revision passing every sign-off check but mutants (runs/eco.rst)
+  the ECO revision passing every sign-off check but mutants (runs/eco.rst;
+  last in rel-4, on release 1.3's RTL)
 - integration notes for the chip team (doc/integration.rst) with one own
   static IR estimate at the SRAMs' workload power (runs/ir_sram.rst)
 - spare cells in the base (doc/specification.rst, *Spare cells*): eleven
   groups and 38 repeater pairs made after global placement by
   `flow/spares.tcl`, checked by `check-placed`, on the scan chains and clock
   leaves, and each bank's `sat_event` kept; the base with them signed off as
-  release 1.1 was (spares-1, and rel-3 and rel-4 with `buf_8` pairs)
+  release 1.1 was (spares-1, and rel-3, rel-4 and rel-5 with `buf_8` pairs)
 - the flight stepping (`make flight`): ECO 2 mapped onto the spares with no
   cell added or moved, routed in a scratch session with every other net held
   and spliced into the base, its new pin vias kept inside their pins' li1 and
@@ -208,7 +210,8 @@ Closed:
   with the base (`make flight-compare`: mcon, met1 to met4 and via to via3
   change, li1 and every other layer do not); the flight RTL and bench
   patches pass the bench and the four-state check (`make flight-bench`,
-  `make flight-xprop`); sign-off passes every check but mutants (rel-4)
+  `make flight-xprop`); sign-off passes every check but mutants (rel-4 and
+  rel-5)
 - the routing, antenna and fill steps of the closure and ECO rounds are one
   file, `flow/route_tail.tcl`
 
