@@ -89,6 +89,9 @@ detailed_placement
 foreach inst $padded {
   dpl::set_padding_inst $inst 0 0
 }
+# the clearing of violations below moves only these cells
+set ::eco_new_cells $padded
+set ::eco_base_cells $base_cells
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
@@ -148,21 +151,97 @@ proc drc_nets { report } {
   return [dict values $nets]
 }
 
-# The router's last violations can stay for many iterations. After 16, the
-# wires of the nets that they name are removed and routed again.
+# boxes of the router's violations, in microns
+proc drc_boxes { report } {
+  set boxes {}
+  if { ![file exists $report] } {
+    return {}
+  }
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2] } {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+# The router's last violations can stay for many iterations. After 16, each
+# try clears the ground round every violation: the cells that this round added
+# within reach of it are placed again outside a blockage over it, and the wires
+# of their nets and of the nets that the violations name are removed and
+# routed again. On the base of release 1.4, one met1 short of a base net to
+# VDD outlasted three routes of that net alone; a new cell stood in the row
+# below its two pins.
+proc clear_violations { report reach } {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach net [drc_nets $report] {
+    dict set nets [$net getName] $net
+  }
+  set boxes [drc_boxes $report]
+  global_route -start_incremental
+  foreach inst $::eco_base_cells {
+    $inst setPlacementStatus LOCKED
+  }
+  set blockages {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend blockages [odb::dbBlockage_create $block \
+      [expr { round(($x1 - $reach) * $scale) }] [expr { round(($y1 - $reach) * $scale) }] \
+      [expr { round(($x2 + $reach) * $scale) }] [expr { round(($y2 + $reach) * $scale) }]]
+  }
+  set places [dict create]
+  foreach inst $::eco_new_cells {
+    dict set places [$inst getName] [$inst getLocation]
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $::eco_new_cells {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $::eco_base_cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved 0
+  foreach inst $::eco_new_cells {
+    if { [$inst getLocation] ne [dict get $places [$inst getName]] } {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  set removed 0
+  foreach net [dict values $nets] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  utl::report "eco: [llength $boxes] violations, $moved new cells moved\
+    out of $reach um round them, wires of $removed nets removed"
+}
+
 set_propagated_clock [all_clocks]
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
-for { set try 1 } { $try <= 3 } { incr try } {
-  set nets [drc_nets $drc_report]
-  if { [llength $nets] == 0 } {
+foreach reach {3 6 9} {
+  if { [llength [drc_boxes $drc_report]] == 0 } {
     break
   }
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::report "eco: wires of [llength $nets] nets at violations removed, try $try"
+  clear_violations $drc_report $reach
   file delete -force $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
 }
