@@ -240,8 +240,11 @@ step and restarts from the step whose inputs changed:
 
 Only the changed nets are routed again: the incremental global route drops
 their wires, and the detailed router routes them around the kept wires of the
-base, followed by antenna repair (up to three rounds), fill and the GDS.
-Every path is then timed again. The closure round's method of routing every
+base. A violation that the router leaves after 16 iterations has its ground
+cleared, up to three times: the nets that it names and every net on a cell
+within 2, then 4, then 8 um of it lose their wires and are routed again, and
+no cell moves. Antenna repair (up to three
+rounds), fill and the GDS follow. Every path is then timed again. The closure round's method of routing every
 net again was tried first. It took 31 minutes of detailed routing and broke
 the antenna rule on 25 nets, nearly all of them base nets that had passed,
 which took 51 diodes. The

@@ -89,9 +89,6 @@ detailed_placement
 foreach inst $padded {
   dpl::set_padding_inst $inst 0 0
 }
-# the clearing of violations below moves only these cells
-set ::eco_new_cells $padded
-set ::eco_base_cells $base_cells
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
@@ -168,12 +165,13 @@ proc drc_boxes { report } {
 }
 
 # The router's last violations can stay for many iterations. After 16, each
-# try clears the ground round every violation: the cells that this round added
-# within reach of it are placed again outside a blockage over it, and the wires
-# of their nets and of the nets that the violations name are removed and
-# routed again. On the base of release 1.4, one met1 short of a base net to
-# VDD outlasted three routes of that net alone; a new cell stood in the row
-# below its two pins.
+# try clears the ground round every violation: the wires of the nets that it
+# names and of every net on a cell within reach of it (2, then 4, then 8 um)
+# are removed and routed again, and no cell moves. On the base of release 1.4,
+# one met1 short of a base net to VDD outlasted three routes of that net
+# alone, beside a new cell in the row below its two pins. Placing the new
+# cells round it again instead took the router from one violation to 17, and
+# then to 991 on the next try, in that crowded part of the selector.
 proc clear_violations { report reach } {
   set block [ord::get_db_block]
   set scale [$block getDbUnitsPerMicron]
@@ -181,47 +179,34 @@ proc clear_violations { report reach } {
   foreach net [drc_nets $report] {
     dict set nets [$net getName] $net
   }
+  set windows {}
   set boxes [drc_boxes $report]
-  global_route -start_incremental
-  foreach inst $::eco_base_cells {
-    $inst setPlacementStatus LOCKED
-  }
-  set blockages {}
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
-    lappend blockages [odb::dbBlockage_create $block \
-      [expr { round(($x1 - $reach) * $scale) }] [expr { round(($y1 - $reach) * $scale) }] \
+    lappend windows [list [expr { round(($x1 - $reach) * $scale) }] [expr { round(($y1 - $reach) * $scale) }] \
       [expr { round(($x2 + $reach) * $scale) }] [expr { round(($y2 + $reach) * $scale) }]]
   }
-  set places [dict create]
-  foreach inst $::eco_new_cells {
-    dict set places [$inst getName] [$inst getLocation]
-    dpl::set_padding_inst $inst 1 1
-  }
-  detailed_placement
-  foreach inst $::eco_new_cells {
-    dpl::set_padding_inst $inst 0 0
-  }
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach inst $::eco_base_cells {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set moved 0
-  foreach inst $::eco_new_cells {
-    if { [$inst getLocation] ne [dict get $places [$inst getName]] } {
-      incr moved
+  set cells 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if { [$bbox xMax] < $x1 || [$bbox xMin] > $x2 || [$bbox yMax] < $y1 || [$bbox yMin] > $y2 } {
+        continue
+      }
+      incr cells
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
           dict set nets [$net getName] $net
         }
       }
+      break
     }
   }
-  global_route -end_incremental
   set removed 0
   foreach net [dict values $nets] {
     if { [$net getWire] ne "NULL" } {
@@ -229,15 +214,19 @@ proc clear_violations { report reach } {
       incr removed
     }
   }
-  utl::report "eco: [llength $boxes] violations, $moved new cells moved\
-    out of $reach um round them, wires of $removed nets removed"
+  utl::report "eco: [llength $boxes] violations, $cells cells within $reach um of them,\
+    wires of $removed nets removed"
 }
 
 set_propagated_clock [all_clocks]
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
-foreach reach {3 6 9} {
+write_db $::env(RESULTS_DIR)/eco_first_route.odb
+if { [file exists $drc_report] } {
+  file copy -force $drc_report $::env(REPORTS_DIR)/eco_drc_first.rpt
+}
+foreach reach {2 4 8} {
   if { [llength [drc_boxes $drc_report]] == 0 } {
     break
   }
