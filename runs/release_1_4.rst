@@ -132,9 +132,15 @@ Verdicts
      - stopped after about 4,000
      - ECO 1 placed and routed; one met1 short left after three retries
        (below); ECO 2 not started
-   * - release bars
-     - not run
-     -
+   * - ``make release-base`` at 652827f (base inputs as 585b7fe)
+     - 3,266
+     - ``SIGNOFF FAIL`` on mutants alone: 29 passed, 25 of 30 caught in the
+       general draw against a bar of 85% (the same five survivors), the
+       control draw passes; setup +0.367 and hold +0.120 ns as in the
+       sign-off
+   * - ``make release-flight`` at 652827f (flight inputs as 585b7fe)
+     - 3,436
+     - ``SIGNOFF FAIL`` on mutants alone: 30 passed, 25 of 30 caught
 
 The first ``make flight`` (62575ea, 996 s, one round, clean), its sign-off
 and the first ``make eco`` ran on the closure round's database before the
@@ -142,7 +148,9 @@ fix and were stopped or set aside;
 the runs below are those on the fixed base. Stage times of the closure:
 synthesis 111 s, floorplan 122, placement 926, clock tree 279, routing
 3,928, GDS 410, closure round 3,075, fix 853. The sign-offs ran with ``-j
-4``, ``make eco`` on 8 threads and ``make flight`` on 4, side by side.
+4``, ``make eco`` on 8 threads and ``make flight`` on 4, side by side; the
+release runs ran in a later session with ``-j 6``, each beside ``make eco`` on
+8 threads.
 
 Base
 ----

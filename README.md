@@ -39,8 +39,9 @@ rebuilt on the new base in one round of `make flight`, with no cell added or
 moved and only mcon, met1 to met4 and via to via3 changed, and its sign-off
 also ends `SIGNOFF OPEN` on mutants alone. The ECO revision (both ECOs as an
 all-layer change) stands as release 1.3 built it, on the RTL before this
-mend, and is open. The release bars were not run for release 1.4; in
-release 1.3 they failed each revision on mutants alone.
+mend, and is open. The release bars fail release 1.4's base and flight
+stepping on mutants alone (`make release-base` and `make release-flight` on
+rel-5's databases), as they failed each revision of release 1.3.
 
 ![routed design](runs/6_final.png)
 
@@ -104,7 +105,7 @@ exceptions of 4ac5098, runs/release_1_4.rst).
 | antenna, DRC, LVS, parasitics | clean | 0 antenna nets, 0 DRC markers, LVS clean; every net extracted whole | met |
 | scan | every chain shifts, the flag's spare flop in its chain | the scan simulation shifts all nine chains (10,661 flip-flops) | met |
 | abutment | as the base | `make check-abutment-flight` passes | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 passed, mutants 25 of 30 (the base's five survivors); the release bars fail it on mutants alone | open |
+| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 29 passed, mutants 25 of 30 (the base's five survivors); the release bars fail it on mutants alone (rel-5) | open |
 
 ## RTL freeze
 
@@ -224,7 +225,8 @@ Open:
   are release 1.3's, on the RTL before the ring's second mend, and its
   derivation's new status load (`flow/eco_derive.py`) has run only on a
   placed database of a CI check (16 cells for ECO 2)
-- release bars for release 1.4: not run
+- release bars for release 1.4: the base and the flight stepping fail on
+  mutants alone (rel-5); the ECO revision's not run
 - mutants: 25 of 30 caught against a bar of 26 after three attempts at
   better tests, listed in `signoff/pending` with what limits it, in every
   revision. Sign-off's proof of mutant 1 cuts out the clock gates and so
