@@ -203,6 +203,11 @@ Every check that passed in release 1.3's base passes, crossings included
 with the new ``first_edge`` register, and mutants stays open with the same
 five survivors (25 of 30).
 
+``make report-units UNITS_STAGE=6_final UNITS_VARIANT=closure`` (4 threads,
+in a later session) read the compare tree's stages at ss from the final
+report's parasitics: level 1 +2.827, level 2 +4.618 and root +4.793 ns
+(rel-4: +3.02, +5.03, +4.46), against ECO 1's need of 2 ns.
+
 Flight stepping
 ---------------
 
@@ -303,7 +308,4 @@ Not done
   stage by stage with rel-4's.
 - The closure fix's own closing report (above) was not looked into.
 - The ECO revision on the new base (above), and with it ECO 1's short.
-- The release bars (``make release-base``, ``release-flight``): the base's
-  was started and stopped to give its threads to the sign-offs.
-- ``make report-units`` on rel-5's closed base: the compare tree stages of
-  the README are rel-4's.
+- The release bars of the ECO revision (``make release-eco``).

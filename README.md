@@ -65,7 +65,7 @@ release 1.1's or 1.3's figure, which later runs did not measure again.
 | port budgets | 5.0 / 6.25 / 40 ns | from the mean clock arrival (4.20 ns at ss), port skew 0.26 ns | met |
 | clock pins | 150 ps slew at tt | 111 ps worst | met |
 | SRAM clock pins | on their banks' branches | inside or within 0.05 ns of its bank's register latencies at the tree stage (rel-2) | met |
-| compare tree stages | 2 ns of setup slack at ss for ECO 1 | level 1 / level 2 / root: 3.02 / 5.03 / 4.46 ns (`make report-units` on rel-4's closed database; rel-4) | met |
+| compare tree stages | 2 ns of setup slack at ss for ECO 1 | level 1 / level 2 / root: 2.83 / 4.62 / 4.79 ns (`make report-units` on rel-5's closed database) | met |
 | throughput | frame end within 300 cycles | 293 stall cycles per frame (bench) | met |
 | outline | about 3:2, 48% | core 2,719.06 x 1,792.48 um (1.52), 47.9% at the floorplan, 51% final | met |
 | pins | inputs and ring west, outputs east | `check-floorplan` | met |
