@@ -132,6 +132,19 @@ Verdicts
      - stopped after about 4,000
      - ECO 1 placed and routed; one met1 short left after three retries
        (below); ECO 2 not started
+   * - ``make eco`` at 652827f, stopped
+     - about 7,000
+     - ECO 1's clearing tries placed the new cells again round the short:
+       17 router violations after the first try and 991 at the start of the
+       second; stopped
+   * - ``make eco`` at 8e8e179 (8 threads, a later session)
+     - 12,666
+     - ECO 1: 11,149 s; the short of ``select/_06178_`` to ``VDD`` stayed
+       after every try, each of which routed again the nets of every cell
+       within 2, 4 and then 8 um of it (16, 38 and 83 nets); the router's
+       last report holds that one violation. ECO 2: 1,512 s, 16 patch cells,
+       0 router violations at the end; the round's report (both corners,
+       one extraction) +0.493 / +0.106 ns. No sign-off was run
    * - ``make release-base`` at 652827f (base inputs as 585b7fe)
      - 3,266
      - ``SIGNOFF FAIL`` on mutants alone: 29 passed, 25 of 30 caught in the
@@ -307,5 +320,14 @@ Not done
 - The shift mode's setup path and the worst ``func`` path were not compared
   stage by stage with rel-4's.
 - The closure fix's own closing report (above) was not looked into.
-- The ECO revision on the new base (above), and with it ECO 1's short.
+- The ECO revision's sign-off (``make signoff-eco``) on the new base. ECO
+  1's short to ``VDD`` at (1716.0, 753.2) um stays in ECO 1's database. ECO
+  2's router reported 0 violations, but it checks only what it routes, so
+  whether the short is in the ECO revision is not known until sign-off's
+  DRC runs. The short lies on a base net between two base cells,
+  ``select/_13848_`` (row below) and ``select/_13849_`` (row above), with
+  ECO 1's new ``nand2_1`` ``eco1_node7_333`` placed under the second. Neither
+  routing the net again alone, nor routing its neighbourhood again, nor
+  placing the new cells again cleared it; the pin access of those cells was
+  not looked into.
 - The release bars of the ECO revision (``make release-eco``).

@@ -38,3 +38,4 @@ rel-5 base,2026-12-28,6e992ba,release 1.4: make closure from a clean clone at 6e
 rel-5 fix,2026-12-28,585b7fe,release 1.4: make closure's new fix step sized record/_233_ up (855 s; the forms at 17832ff 9eea38a and 38a82ff did not serve and were stopped) and make signoff-base with --record: SIGNOFF OPEN (28 passed; mutants open),+0.367,0,+0.120,,0,706272,release_1_4.rst
 rel-5 flight,2026-12-28,585b7fe,release 1.4: make flight on the fixed base (one round; 0 violations; 0 antenna nets) and make signoff-flight with --record and the exceptions of 4ac5098: SIGNOFF OPEN (29 passed; mutants open),+0.367,0,+0.120,,0,706272,release_1_4.rst
 rel-5 ECO,2026-12-28,585b7fe,release 1.4: make eco on the fixed base stopped in ECO 1's round with one met1 short to VDD left after three retries; ECO 2 not run; no sign-off,,,,,1,,release_1_4.rst
+rel-5 ECO 2,2026-12-28,8e8e179,release 1.4: make eco on the fixed base finished (12666 s; 8 threads): ECO 1 (186 patch cells) kept its met1 short of select/_06178_ to VDD through three clearing tries (the router's count 1 after each); ECO 2 (16 cells) routed to 0 router violations; the round's report +0.493 / +0.106 ns; no sign-off,+0.493,,+0.106,,1 (ECO 1),,release_1_4.rst

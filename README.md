@@ -23,9 +23,9 @@ routes had lengthened, and a fix step after the round (585b7fe) sized up its
 driver. The revisions' steps ran at commits whose base inputs are those of
 585b7fe: `make signoff-base` at 585b7fe, and `make flight` and `make
 signoff-flight` at 585b7fe with the flight's exceptions of 4ac5098. rel-5's
-`make eco` on the fixed base did not finish within the session (ECO 1's
-router kept one short to `VDD` through its three retries), so the ECO
-revision is not rebuilt on release 1.4's RTL.
+`make eco` on the fixed base (8e8e179) built both ECOs, but ECO 1's router
+kept one short to `VDD` through every try, and the ECO revision on release
+1.4's RTL is not signed off.
 
 No revision is **signed off**. The base's sign-off ends `SIGNOFF OPEN` with
 mutants alone open (25 of 30 against a bar of 26). Three attempts at better
@@ -124,9 +124,10 @@ with scan twins) and macro area (1,716,413 um2) at 48%:
 Both ECOs of the specification's ECO provisions, the cross-slope tie-break
 (ECO 1) and the sticky saturation flag (ECO 2), are built by `make eco` on
 the base's closed database, with their RTL and bench patches in `eco/`
-(doc/eco.rst, runs/eco.rst). The ECO revision is not yet rebuilt on release
-1.4's base: rel-5's `make eco` did not finish within the session
-(runs/release_1_4.rst), so the figures below are still release 1.3's, the
+(doc/eco.rst, runs/eco.rst). On release 1.4's base, rel-5's `make eco`
+(8e8e179) built both ECOs, but ECO 1's router kept one met1 short of a base
+net to `VDD` through every try, and the new revision was not signed off
+(runs/release_1_4.rst). The figures below are still release 1.3's, the
 run rel-4 (commit fb5f745 for `make eco` and its sign-off, on the base of
 6d80e79, runs/release_1_3.rst), on the RTL before the ring's second mend.
 
@@ -217,14 +218,13 @@ Closed:
   file, `flow/route_tail.tcl`
 
 Open:
-- the ECO revision on release 1.4's RTL: rel-5's `make eco` on the fixed
-  base placed and routed ECO 1's 186 patch cells, and its router kept one
-  met1 short between `select/_06178_` and `VDD` (at 1716.0, 753.2 um)
-  through the round's three retries of that net; the run was stopped before
-  ECO 2's round for want of session time. The ECO revision's figures above
-  are release 1.3's, on the RTL before the ring's second mend, and its
-  derivation's new status load (`flow/eco_derive.py`) has run only on a
-  placed database of a CI check (16 cells for ECO 2)
+- the ECO revision on release 1.4's RTL: rel-5's `make eco` at 8e8e179
+  placed and routed ECO 1's 186 patch cells and ECO 2's 16, but ECO 1's
+  router kept one met1 short between `select/_06178_` and `VDD` (at 1716.0,
+  753.2 um) through its three clearing tries; ECO 2's router reported none,
+  and checks only what it routes. `make signoff-eco` was not run on it, so
+  the ECO revision's figures above are release 1.3's, on the RTL before the
+  ring's second mend
 - release bars for release 1.4: the base and the flight stepping fail on
   mutants alone (rel-5); the ECO revision's not run
 - mutants: 25 of 30 caught against a bar of 26 after three attempts at
